@@ -1,0 +1,425 @@
+Seille-HFB interface specification
+==================================
+
+This document gives what is seen at the ports and registers of
+``seille_hfb``, fully enough to verify the block from. The behaviour behind
+it is in the Seille-HFB specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_a``
+     - in
+     - 1
+     - 
+     - west, middle
+     - full-span core clock, 1.0 GHz
+   * - ``clk_b``
+     - in
+     - 1
+     - 
+     - west, middle
+     - alternate-rate core clock, 0.8 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west, middle
+     - core reset, active low
+   * - ``band0_data`` to ``band3_data``
+     - in
+     - 48 each
+     - core clock
+     - west
+     - four samples per clock, sample 0 (the oldest) in bits 11:0
+   * - ``band0_valid`` to ``band3_valid``
+     - in
+     - 1 each
+     - core clock
+     - west
+     - the band word is valid
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - core clock
+     - east
+     - phase 0 sample in bits 15:0, phase 1 in bits 31:16
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core clock
+     - east
+     - TDATA holds a valid word (no TREADY: every valid clock is a transfer)
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - register port clock, 50 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - register port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - north
+     - access request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - north
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 10
+     - ``cfg_clk``
+     - north
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - north
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - north
+     - access done
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - north
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - north
+     - scan shift clock, 100 MHz
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - north
+     - shift enable (also opens every clock gate)
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - north
+     - test mode: the core and register port run on ``scan_clk``
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - north
+     - chain inputs (15 core chains and one register-port chain)
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - north
+     - chain outputs
+
+The core clock is ``clk_a`` or ``clk_b`` as the RATE register selects. The
+band inputs and the stream are timed on it, so the converter PHY and the
+stream's consumer must run on the same clock.
+
+Band input
+----------
+
+A band word is taken in every core clock in which the stream is enabled, the
+core is not held by a rate switch, and the core is out of reset. Its valid
+says whether it holds samples. Words taken at other times count as invalid.
+
+Output stream
+-------------
+
+``m_axis_tvalid`` is high for each clock whose TDATA word is a valid output
+(see the specification's TVALID rules). There is no TREADY, so the consumer
+must take every word while TVALID is high. TVALID is low during and after
+every core reset and rate switch until the host enables the stream again,
+and for a reload's duration after the stream is enabled or the calibration
+state written. A word is never marked valid while the core clock changes.
+
+Register port protocol
+----------------------
+
+The port uses a 4-phase handshake on ``cfg_clk``. The host raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them
+stable. The port raises ``cfg_ack`` when the access is done, with
+``cfg_rdata`` valid for a read. The host then lowers ``cfg_req``, and the port
+lowers ``cfg_ack`` in the next clock or later. A new request may start once
+``cfg_ack`` is low. ``cfg_rdata`` is zero except while ``cfg_ack`` is high
+after a read.
+
+Accesses to the port's own registers complete in 2 ``cfg_clk`` cycles.
+Core-register accesses take about 8 to 12 cycles through the handshake. A
+write to RATE takes until the rate switch is done. While the port is in
+reset, ``cfg_ack`` and ``cfg_rdata`` are low and requests are ignored; a
+request held across the end of the reset is served after it.
+
+Unmapped addresses complete like any register of their region: a write has no
+effect and a read returns zero.
+
+Registers
+---------
+
+Addresses are word addresses on ``cfg_addr``. Reset values apply after the
+reset of the register's domain. Fields not listed read as zero and ignore
+writes.
+
+Port registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - 31:16, 3:0
+     - RO
+     - 0x4846, TAPS
+     - block identifier and the number of taps per band and phase
+   * - 0x001
+     - STATUS
+     - 0
+     - R, W1C
+     - 0
+     - CORE_RESET_SEEN: the core has been reset since this bit was cleared
+   * - 
+     - 
+     - 1
+     - R, W1C
+     - 0
+     - ACCESS_DROPPED: a core-register access was completed without effect
+       because the core was in reset
+   * - 
+     - 
+     - 2
+     - RO
+     - 
+     - CORE_IN_RESET: the synchronised core reset is asserted
+   * - 0x002
+     - RATE
+     - 0
+     - RW
+     - 0 after both resets, kept otherwise
+     - RATE_SELECT: 0 runs the core on ``clk_a``, 1 on ``clk_b``; a write
+       runs the rate-switch sequence and is acknowledged at its end
+   * - 
+     - 
+     - 9:8
+     - RO
+     - 
+     - ACTIVE_CLOCK: bit 8 the ``clk_a`` side's enable is on, bit 9 the
+       ``clk_b`` side's (synchronised)
+
+Core registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x010
+     - CONTROL
+     - 0
+     - RW
+     - 0
+     - STREAM_ENABLE; a write that sets it while it was clear requests a
+       reload
+   * - 
+     - 
+     - 1
+     - RW
+     - 0
+     - CAL_ENABLE
+   * - 0x011
+     - WINDOW
+     - 1:0
+     - RW
+     - 0
+     - window select w
+   * - 0x012
+     - ALIGN
+     - 2b+1:2b
+     - RW
+     - 0
+     - alignment d_b of band b (b = 0 to 3)
+   * - 0x013
+     - OUTPUT_SHIFT
+     - 3:0
+     - RW
+     - 0
+     - output shift s
+   * - 0x014
+     - CAL_STATE
+     - 6:0
+     - RW
+     - 0
+     - calibration state; every write requests a reload and drops the
+       current window
+   * - 0x015
+     - CAL_BLOCKS
+     - 3:0
+     - RW
+     - 14
+     - blocks per update N; 0 acts as 1 and 15 as 14
+   * - 0x016
+     - CAL_STEP
+     - 7:0
+     - RW
+     - 16
+     - LMS step μ
+   * - 0x017
+     - CAL_THRESHOLD
+     - 31:0
+     - RW
+     - 0
+     - θ; a tap is stepped when its correlation magnitude is at least
+       256 θ
+   * - 0x018
+     - CAL_SHIFT
+     - 3:0
+     - RW
+     - 0
+     - bit b selects band b's shift: 0 half rate, 1 quarter rate
+   * - 0x019
+     - CAL_STATUS
+     - 1:0
+     - RO
+     - 0
+     - band of the current or last window
+   * - 
+     - 
+     - 2
+     - RO
+     - 0
+     - the last window ended dropped
+   * - 
+     - 
+     - 31:16
+     - RO
+     - 0
+     - windows completed with a write-back, modulo 65,536
+   * - 0x020
+     - TAP_SELECT
+     - 6:0, 8, 11:10
+     - RW
+     - 0
+     - state, phase and band of the tap memory entry that TAP_COMMAND
+       reaches
+   * - 0x021
+     - TAP_DATA_LOW
+     - 31:0
+     - RW
+     - 0
+     - entry bits 31:0 (tap 0 in 15:0, tap 1 in 31:16)
+   * - 0x022
+     - TAP_DATA_HIGH
+     - 31:0
+     - RW
+     - 0
+     - entry bits 63:32 (tap 2 in 15:0, tap 3 in 31:16)
+   * - 0x023
+     - TAP_COMMAND
+     - 1:0
+     - WO
+     - 
+     - 1 reads the selected entry into TAP_DATA_LOW and TAP_DATA_HIGH, 2
+       writes them into it; the write is acknowledged when the memory access
+       is done; 0 and 3 do nothing; reads return zero
+
+Core addresses are 0x010 to 0x0FF; every other address is a port address.
+
+Settings
+~~~~~~~~
+
+A write to WINDOW, ALIGN or OUTPUT_SHIFT takes effect in the core clock after
+the write reaches the core, and TVALID is low for the 8 outputs launched
+after it, so no word mixes the old and new settings. The host should set them
+before enabling the stream.
+
+Meetings
+--------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Register-port tap write and LMS write-back of the same entry
+     - The register write waits at most one clock for the write port. When
+       it is done between the LMS read and write-back of that entry, the
+       write-back and the phase's shadow load are dropped. The entry always
+       ends with the register value when the register write is the later of
+       the two. The active taps never take a register value except through a
+       reload or a later LMS read.
+   * - Register-port tap write and LMS write-back of other entries
+     - Independent; the order is free and both take effect.
+   * - Register-port tap read and LMS read or reload
+     - The register read waits; it returns the entry as it is in the clock
+       of the read, which may be before or after a write-back of the same
+       window. The order is free.
+   * - Register port and LMS on CAL_STATE
+     - A write to CAL_STATE drops the current window (no write-back that has
+       not yet happened), reloads every band's shadow taps from the new
+       state and restarts the window with the same band at the next block
+       boundary. A write-back that happened before it stays in the old
+       state's entry.
+   * - CAL_ENABLE cleared mid-window
+     - The window is dropped as above, without a reload.
+   * - Calibration-state change mid-window
+     - As the CAL_STATE row.
+   * - Any core-register access while the core is in reset
+     - Completed at once without effect, reads return zero, ACCESS_DROPPED
+       is set.
+   * - A core-register access during a rate switch
+     - Cannot occur: the RATE write is acknowledged only at the end of the
+       sequence. A port-register access likewise waits for that
+       acknowledge.
+   * - RATE write while the core is in reset, or a core reset during the
+       switch
+     - The clock switch completes and the write is acknowledged; the core
+       steps are skipped.
+   * - cfg reset during a core-register access
+     - The access may or may not take effect in the core; the host must
+       repeat it.
+   * - cfg reset during a rate switch
+     - The switch completes on its own, the core is released, and RATE
+       keeps the new select.
+   * - Core reset with a reload pending
+     - The reload is cancelled. Stream enable is cleared, so the next enable
+       reloads.

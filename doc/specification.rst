@@ -1,0 +1,555 @@
+Seille-HFB specification
+========================
+
+Seille-HFB is one reconstruction slice of the hybrid filter bank in a wideband
+digitizer. Four converters each deliver one analog band as four 12-bit samples
+per core clock. The slice multiplies the latest samples of every band by its
+polyphase taps for two of the sixteen output phases, adds the four bands per
+phase, and sends two rounded 16-bit samples per clock on an AXI4-Stream port.
+In the background it captures 256-clock blocks of every band and of its own
+output, correlates them, and steps one band's taps by sign-LMS every 4,096
+clocks.
+
+The block is one flat level in ASAP7, ``seille_hfb``, closed at a 1.0 GHz core
+clock (``clk_a``, full span) and a 0.8 GHz core clock (``clk_b``, alternate
+rate) on one layout. Ports and registers are given in the interface
+specification (Seille-HFB interface specification). This document gives the
+behaviour behind them.
+
+Data path
+---------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Band sample
+     - 12-bit two's complement. Band word n holds samples 4n to 4n+3, sample
+       4n+i in bits [12i+11:12i] (sample 0 is the oldest).
+   * - Tap
+     - 16-bit two's complement in the tap memory. The multiplier uses the
+       upper 12 bits, h = tap[15:4]. The lower 4 bits are kept so that small
+       LMS steps accumulate.
+   * - Product
+     - h x sample, exact, 24 bits.
+   * - Sum
+     - 28 bits, exact. At most 4 x 4 products of magnitude at most 2^22 are
+       added, so the magnitude stays under 2^26.
+   * - Output sample
+     - 16-bit two's complement, rounded and saturated.
+   * - Correlation
+     - 40 bits. Each term is a 16-bit output times a 12-bit sample (28 bits),
+       and at most 14 x 256 = 3,584 terms are added (12 more bits).
+
+Filter
+~~~~~~
+
+For output phase p (0 or 1), band b and core clock n, the sum is
+
+.. math::
+
+   S_p[n] = \sum_{b=0}^{3} \sum_{t=0}^{T-1} h_{p,b,t} \, x_b[4n + w - d_b - t]
+
+where T is TAPS (the sizing parameter, 2 to 4, set to 3), w is the window
+select (0 to 3) and d_b the alignment of band b (0 to 3). Window and alignment
+are one select in front of the multipliers, so the sample index
+4n + w - d_b - t reaches back at most 6 samples, into word n-2. A band word that
+arrived with its valid low enters the filter as zeros.
+
+The output sample is
+
+.. math::
+
+   y_p[n] = \mathrm{sat}_{16}\left( (S_p[n] + r) \gg s \right), \quad
+   r = \begin{cases} 2^{s-1} & s > 0 \\ 0 & s = 0 \end{cases}
+
+with s the output shift (0 to 15), an arithmetic shift (so halves round
+upwards), and saturation to -32,768 and 32,767. Phase 0 goes to
+``m_axis_tdata[15:0]`` and phase 1 to ``m_axis_tdata[31:16]``.
+
+For example, with T = 3, w = 0, d_b = 3 and s = 8, output n uses samples
+4n-3, 4n-4 and 4n-5 of band b, which lie in words n-1 (samples 1 and 0) and
+n-2 (sample 3).
+
+Latency
+~~~~~~~
+
+Latency is counted from the core clock edge that captures a band word into the
+input register to the edge that launches the first TDATA word that uses any
+of its samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register rank
+     - Work before it
+   * - 0
+     - Input register, west edge
+     - none (port to flop)
+   * - 1
+     - Partial products
+     - window select from the last three words, Booth partial products
+       against the taps' stored digits
+   * - 2
+     - Products
+     - compression, product kept in carry-save form
+   * - 3
+     - Summation A
+     - 3:2 and 4:2 compression of the phase's 4 x T products
+   * - 4
+     - Summation B
+     - compression down to two rows
+   * - 5
+     - Sum
+     - 28-bit carry-propagate add
+   * - 6
+     - Rounded
+     - round by the output shift, saturate to 16 bits
+   * - 7
+     - Output register, east edge
+     - none (flop to port)
+
+Output n is launched at edge 7 after word n is captured. When d_b > w the
+newest sample that output n uses lies in word n-1, so that word's latency is
+8. The worst case (w = 0, d_b = 3) meets the limit of 8 clocks, and it is the
+case the testbench measures in both rate modes. The pipeline is the same in
+both modes, so the latency in clocks is identical.
+
+TVALID
+~~~~~~
+
+TVALID of output n is high when all of these hold:
+
+* the stream is enabled and no rate switch holds the core
+  (see `Rate switch`_),
+* every band word that holds a sample used by output n arrived with its valid
+  high after the stream was enabled (for band b these are the words holding
+  samples 4n + w - d_b - t, t = 0 to T-1),
+* output n is computed with the taps of the current calibration state, loaded
+  after the last reload request (see `Tap bank`_),
+* no write to the window, alignment or output shift registers took effect
+  during the 8 clocks before output n was launched.
+
+Band valids are ignored while the stream is disabled or the core is held, so
+words captured then count as invalid. TDATA carries the computed sample in
+every clock; its value is defined only while TVALID is high.
+
+Blocks and snapshots
+--------------------
+
+A block counter in the core domain counts offsets 0 to 255. It starts at 0 in
+the first clock after the core reset ends, and again in the first clock after
+a rate switch releases the core. The block address of band word n is the
+offset in the clock in which word n sits in the input register. A block
+boundary is the clock edge between offset 255 and offset 0.
+
+Each band has a ping-pong pair of 256 x 64 snapshot memories. Band word n is
+written into the half of its block at its block address (bits 47:0, bits 63:48
+zero), so every half holds one complete block while the other is written.
+The output pair (two 256 x 32 memories, one in each macro row) is written
+with the TDATA word of output n at the block address of band word n. Its
+writes come from a register behind the output register, so the output pair
+switches halves 8 clocks after the band pairs.
+
+Calibration
+-----------
+
+Windows
+~~~~~~~
+
+Calibration works on one band at a time, in windows of 16 blocks (4,096
+clocks). The first window starts at the first block boundary after
+calibration is enabled (or after a rate switch releases the core), with band
+0. Windows then follow back to back in band
+order 0, 1, 2, 3, 0, and so on, so one band is refreshed every 4,096 clocks and
+each band every 16,384.
+
+At the start of its window the band latches the calibration state s. The
+window's read, write-back and reload all use this state.
+
+Correlation
+~~~~~~~~~~~
+
+Let N be the number of blocks per update (CAL_BLOCKS, 1 to 14). The window's
+blocks 0 to N-1 are correlated, each during the following block. In block k+1
+the correlator reads the idle half of band b's pair at offsets 0 to 255, in
+clocks 0 to 255, and the idle half of the output pair at offsets 0 to 255, in
+clocks 8 to 263 (that is, up to clock 7 of block k+2). An 8-word delay line
+of 48 bits lines the band words up with the output words. Neither memory is
+ever read in a clock in which the same half is written.
+
+For block address a (0 to 255) let u_t(a) be the band sample at index
+m = 4a + w - d_b - t within the block, or zero when m < 0 (samples before the
+block are not used). The frequency shift is a sign c(m) chosen per band by
+CAL_SHIFT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CAL_SHIFT bit
+     - Shift
+     - c(m) for m mod 4 = 0, 1, 2, 3
+   * - 0
+     - half the band's sample rate
+     - +1, -1, +1, -1
+   * - 1
+     - a quarter of the band's sample rate
+     - +1, +1, -1, -1
+
+For each phase p and tap t the correlator accumulates over the N blocks
+
+.. math::
+
+   C_{p,t} = \sum_{\text{blocks}} \sum_{a=0}^{255} c(m) \, y_p(a) \, u_t(a)
+
+where y_p(a) is the output snapshot's phase p sample at address a. The sign is
+applied by adding or subtracting the product, never by negating the sample,
+because the negation of -2,048 does not fit in 12 bits. There are 2 x T
+multiply-accumulates of 16 x 12 bits with 40-bit accumulators, cleared at the
+start of each window.
+
+Update
+~~~~~~
+
+In block N+1 of the window, at offset 16, the LMS unit reads entry s of band
+b's two tap memories (phase 0 and 1). For each phase p and tap t it computes
+
+.. math::
+
+   h'_{p,t} = \begin{cases}
+      \mathrm{sat}_{16}\left( h_{p,t} - \mu \cdot \mathrm{sgn}(C_{p,t}) \right)
+        & |C_{p,t}| \ge 256 \cdot \theta \\
+      h_{p,t} & \text{otherwise}
+   \end{cases}
+
+with μ = CAL_STEP (0 to 255), θ = CAL_THRESHOLD (32 bits) and sgn(0) = 0,
+on the full 16-bit tap. Bits of the entry above 16T are written back
+unchanged. The two entries are written back at offset 24 of block N+1. Band
+b's shadow taps are loaded with the written entries, and they become active at
+the block boundary that ends the window, when the next band's window starts.
+The output whose band word is the first of the next window is the first to use
+them. A tap update does not drop TVALID.
+
+A window is dropped (no write-back that has not happened yet, no shadow
+load) when calibration is disabled, the calibration state is written, a rate
+switch holds the core, or the core is reset during it. When the calibration
+state is written, every band's shadow taps reload from the new state and the
+window restarts with the same band at the next block boundary, so a state's
+taps never land in another state's entry.
+
+Known weakness of the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate above is the one the requirements ask for, and it is not an image
+estimate. The slice computes one output per phase per clock, so the sample
+index m of tap t advances by 4 every clock and c(m) is the same at that tap in
+every clock. C_{p,t} is then the plain output-to-input correlation with a fixed
+sign, and with a correctly calibrated filter and white bands it is
+proportional to c(m) h_{p,b,t}. Above the threshold, every update moves the
+taps by a fixed pattern and the filter is driven away from its design. A
+single slice cannot separate images at multiples of its clock rate from the
+wanted signal, because its outputs are taken at one point of the 16-phase
+output frame. Any estimate in which the wanted signal cancels needs a
+reference response for each calibration state, and the tap memories have no
+room for it without halving the 128 states. The design implements the estimate
+as required, and the review table lists the case as open. With calibration on,
+the threshold must be set above the wanted signal's correlation to keep the
+taps in place.
+
+Tap bank
+--------
+
+Each band and phase has an active and a shadow set of T taps. The
+multipliers read the active set, held as radix-4 Booth digits of tap[15:4],
+which are recoded once when the shadow set is loaded. Active sets load from
+the shadow sets at a block boundary, so that the first band word of a block
+and every later one use the new taps.
+
+A reload reads entry s (the current calibration state) of all eight tap
+memories into the shadow sets. It is requested when the stream is enabled and
+whenever the calibration state is written. The shadow sets become active at
+the first block boundary at least 4 clocks after the request, and TVALID stays
+low from the request until the output of the first band word after that
+boundary. So after a reload the first valid output is always the output of a
+word at block address 0, computed with the new state's taps.
+
+Register-port writes to the tap memories change only the memories. They reach
+the active taps through a reload or through the LMS unit's read of that entry.
+
+Tap memory ports
+~~~~~~~~~~~~~~~~
+
+Each tap memory has one write port and one read port, both on the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Users, highest priority first
+   * - Read
+     - LMS read (offset 16 of block N+1), reload, register-port read
+   * - Write
+     - register-port write, LMS write-back (offset 24 of block N+1)
+
+A user that loses waits for the next free clock. A register-port write and an
+LMS write-back of the same entry meet as follows: when the register-port
+write is done after the LMS read of that entry and before its write-back, the
+write-back of that entry is dropped, the shadow taps of that phase are not
+loaded, and the entry keeps the register value. When it is done at any other
+time it is simply ordered with the write-back by time. In every case the
+entry ends with the register value if the register write comes last or drops
+the write-back. Reads see every write done in an earlier clock.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk_a``
+     - 1.0 ns
+     - core in full span, and the clock switch's own flops
+   * - ``clk_b``
+     - 1.25 ns
+     - core in alternate rate, and the clock switch's own flops
+   * - ``cfg_clk``
+     - 20 ns
+     - register port
+   * - ``scan_clk``
+     - 10 ns
+     - every scan flop in scan shift
+
+``clk_a``, ``clk_b`` and ``cfg_clk`` are asynchronous to each other.
+
+Clock switch
+~~~~~~~~~~~~
+
+The clock switch gates ``clk_a``, ``clk_b`` and ``scan_clk`` each with an ICG
+cell and ORs the three gated clocks in one OR3, which is the root of the core
+clock tree. The enable of each PLL side comes from two flops on that clock,
+which sample "this side selected and the other side's enable off". So a side's
+enable rises only after the other side's enable has been seen to fall, and the
+ICG latches pass only whole phases. The output never has a phase shorter
+than the faster clock's half period, 500 ps, against the limit of 450 ps.
+
+While ``scan_mode`` is high both PLL enables are forced off and the
+``scan_clk`` enable is on. The switch has no reset and settles to the
+selected clock from any start state within a few cycles. Its flops run on the
+PLL clocks, so they are the only flops left off the scan chains.
+
+From a change of the select, the old side's enable falls at its second edge
+and its last pulse ends within 2.5 of its cycles. The new side's two flops
+then take two of its edges and the first new pulse follows at the third. For
+a switch from ``clk_a`` to ``clk_b`` that is at most 3 ns plus 3 x 1.25 ns,
+about 5.5 cycles of the slower clock, against the limit of 8.
+
+The ``cfg_clk`` tree has the same structure with ICGs on ``cfg_clk`` and
+``scan_clk`` and an OR2, selected by ``scan_mode`` alone.
+
+Scan entry
+~~~~~~~~~~
+
+An ICG's latch is transparent only while its clock is low. A PLL clock that
+stops high keeps its ICG open, and the OR3 then holds the core clock high, so
+``scan_clk`` never reaches the core. The test controller and the PLLs must
+therefore keep this order: raise ``scan_mode`` while the PLL clocks run or are
+low, let each PLL clock have at least one low phase of 500 ps or more after
+``scan_mode`` rises, and then park it low. The same holds at power-up, when a
+latch may start open. Only then may ``scan_clk`` start. This is an
+integration rule for the PLL and test-controller owners, and the testbench
+runs the entry sequence with ``clk_a`` stopped high.
+
+Resets
+------
+
+There are two resets, ``core_rst_n`` and ``cfg_rst_n``, both asynchronous and
+active low. Each is synchronised in its own domain by two flops, and the logic
+behind it resets synchronously, because ASAP7's scan flops have no reset pin.
+Data path registers carry no reset, while valids, counters, state machines and
+registers do. The internal reset asserts and releases at the second clock
+edge after the port changes.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the stream (TVALID falls within 3 core clocks), the
+block counter, the snapshot control, the correlator, the LMS unit and the
+core registers. The stream and calibration enables reset to off, so TVALID
+stays low until the host has restored the settings and enabled the stream.
+Tap memory contents stay as they were, because their write enables are held
+off during the reset. The core clock stays where it is, since the converters
+keep sending on that clock. The register port sets the sticky status bit
+CORE_RESET_SEEN. While the core is in reset the port completes every
+core-register access at once, without effect, returns zero and sets the
+sticky bit ACCESS_DROPPED, so it never stalls.
+
+The port sees the core reset through a two-flop synchroniser of
+``core_rst_n`` on ``cfg_clk``, so it does not depend on the core clock.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cfg reset clears the port, its handshake and its status bits, and the core
+keeps streaming. A core-register write whose request had reached the core
+before the reset takes effect, and one that had not is lost; the host cannot
+tell which, so it must repeat writes that were not acknowledged. The rate
+select keeps its value. If a rate switch was in progress, the clock switch
+completes it and the core is released (see `Rate switch`_).
+
+Both resets
+~~~~~~~~~~~
+
+When both resets are asserted together, as at power-up, the rate select
+returns to ``clk_a``. The port detects this as its own reset while the
+synchronised core reset is asserted.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must last at least 8 ``cfg_clk`` periods (160 ns), and the core
+reset must also cover 16 core clocks with the core clock running. The figures
+come from the longest chain that a reset must clear:
+
+* core reset: the port sees it within 3 ``cfg_clk`` cycles (60 ns) and
+  withdraws a pending request in 1 more. The core must still be in reset when
+  the withdrawn request reaches it through its two synchroniser flops, 3 core
+  clocks. That is 80 ns plus 3.75 ns at the slower core clock, and 160 ns
+  leaves twice that.
+* cfg reset: the core side finishes a started access in at most 12 core
+  clocks (a tap memory access waits at most 2 clocks for its port) and drops
+  its acknowledge, which the port sees through two flops. That is under 15 ns
+  plus 60 ns, within 160 ns.
+* 16 core clocks clear the synchronisers, the 8-rank pipeline valids and the
+  snapshot pipeline.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk``. Registers of the port itself (ID,
+STATUS, RATE) are answered by the port. Core registers are reached through a
+4-phase handshake: the command (write flag, address, data) is held in port
+flops, a request level crosses to the core through two flops, the core does
+the access and returns an acknowledge level through two flops, with read data
+held stable behind it. Either reset returns both sides to idle.
+
+Rate switch
+-----------
+
+A rate switch is a write to RATE with a new select. The sequencer runs these
+steps, and acknowledges the write only at the end:
+
+#. Finish the access in progress and hold further core accesses. The host
+   port is 4-phase, so no other access can start before the acknowledge.
+#. Raise the hold request to the core. On seeing it the core clears the
+   stream enable, forces TVALID low, ignores band valids, drops the
+   calibration window, and returns the hold acknowledge.
+#. Drive the new select to the clock switch and wait until the switch reports
+   the new side's enable on and the old side's off (both through two
+   ``cfg_clk`` flops).
+#. Lower the hold request. The core, now on the new clock, restarts the block
+   counter at offset 0 and lowers the hold acknowledge.
+#. Acknowledge the write.
+
+Calibration resumes with band 0 at the restarted block counter's offset 0 if
+it is still enabled. The stream stays disabled, so the host moves the converter PHY and
+the stream's consumer to the new clock and then enables the stream, which
+reloads the taps and refills the history before TVALID rises.
+
+While the core is in reset, including a reset that arrives during the
+sequence, the sequencer skips steps 2 and 4 (or stops waiting in them),
+completes the clock switch and acknowledges. A core that leaves reset with the
+hold request still high enters the hold as in step 2. A cfg reset during the
+sequence lowers the hold request, so the core is released and never stays
+held. A write to RATE with the select it already has runs the sequence
+without moving the clock.
+
+Floorplan
+---------
+
+The core area is the standard-cell area plus 8,567 um2 of macros, over 0.56.
+With 50,000 cells at about 0.12 um2 that is about 26,000 um2, a core of about
+144 um by 180 um (height 1.25 times the width). The figures are fixed at the
+first placement.
+
+Data flows west to east through a corridor about 96 um tall across the middle
+of the core. Band lanes 0 to 3 run from south to north in the order of their
+pins, the two summation trees sit at the corridor's east end, and the output
+register stands at the east edge. The macros form two rows along the south
+and north edges and stand upright (R0 or MY), so that their M4 pins keep
+their direction. Each snapshot pair faces a shared 10 um channel, the west
+macro flipped (MY), and the wrappers' registers stand in these channels. The
+two output macros are split between the rows, one each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Width (um)
+   * - South (y 0 to 42)
+     - band 0 pair, band 1 pair, output macro A, gap, tap memories of bands 0
+       and 1
+     - 43.4 + 43.4 + 18.4 + 26.7 = 132
+   * - North (y 138 to 180)
+     - band 3 pair, band 2 pair, output macro B, gap under the north pins,
+       tap memories of bands 2 and 3
+     - 132
+
+Each corner block of tap memories is a facing pair stacked two high (26.7 by
+67.2 um), so it reaches 25 um into the corridor, and the output stage sits
+between the two blocks. The correlator and LMS unit take the corridor's
+middle. The rows need a core at least 134 um wide; if the first placement
+gives a narrower core, the output macros move into the corridor beside the
+output stage. Every row segment gets a tap cell, including the short rows
+beside macros, so that no cell is more than 30 um from a tap.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The clock pins sit together in the middle of the west edge and the clock
+switch stands at the core's centre. At the slow corner, from each PLL pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+   * - Port buffer
+     - 20
+   * - ICG
+     - 20
+   * - OR3
+     - 40
+   * - Route to the centre
+     - 15
+   * - Tree
+     - 225
+   * - Total (limit 350)
+     - 320
+
+Clock cells are SLVT. The skew limit of 80 ps covers every sink of the core
+tree, flops and macro clock pins alike. The macros are clocked 35 to 45 ps
+ahead of the flops at the slow corner, which meets their 50 ps input hold
+without delay chains, and the flops' own spread is held under 35 ps. Every
+macro input is driven from an RVT flop, and hold is checked at the fast
+corner with the lead the tree actually gives. Clock gates are coarse, one per
+register bank that loads rarely.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over
+the core and over the macros' M4 supply pins, small M7 landings under M8, and
+M8 and M9 straps as the top's power, fed at bump pads assumed at a 50 um pitch
+for each rail. The estimate is 45 mW at the typical corner (26 mW of it in
+the macros) over 0.026 mm2, about 1.7 W/mm2, so the 3% limit (21 mV at
+0.7 V) needs wide, close M8 and M9 straps and dense macro connections. Macro
+power figures are estimates, because the SRAM views are typical only.
