@@ -171,7 +171,8 @@ lowers ``cfg_ack`` in the next clock or later. A new request may start once
 after a read.
 
 Accesses to the port's own registers complete in 2 ``cfg_clk`` cycles.
-Core-register accesses take about 8 to 12 cycles through the handshake. A
+Core-register accesses take about 5 cycles through the handshake, and tap
+memory commands a few core clocks more. A
 write to RATE takes until the rate switch is done. While the port is in
 reset, ``cfg_ack`` and ``cfg_rdata`` are low and requests are ignored; a
 request held across the end of the reset is served after it.

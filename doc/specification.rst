@@ -135,6 +135,12 @@ TVALID of output n is high when all of these hold:
 * no write to the window, alignment or output shift registers took effect
   during the 8 clocks before output n was launched.
 
+The stream enable and the rate-switch hold act on the output register
+directly. A write that clears the stream enable, or the start of a hold, at
+core clock edge e makes TVALID low from the launch at edge e+1. A write to
+WINDOW, ALIGN or OUTPUT_SHIFT that changes its register at edge e makes TVALID
+low for the launches at edges e+1 to e+8.
+
 Band valids are ignored while the stream is disabled or the core is held, so
 words captured then count as invalid. TDATA carries the computed sample in
 every clock; its value is defined only while TVALID is high.
@@ -150,7 +156,8 @@ boundary is the clock edge between offset 255 and offset 0.
 
 Each band has a ping-pong pair of 256 x 64 snapshot memories. Band word n is
 written into the half of its block at its block address (bits 47:0, bits 63:48
-zero), so every half holds one complete block while the other is written.
+zero), so every half holds one complete block while the other is written. A
+word taken as invalid is written as zeros, as it enters the filter.
 The output pair (two 256 x 32 memories, one in each macro row) is written
 with the TDATA word of output n at the block address of band word n. Its
 writes come from a register behind the output register, so the output pair
@@ -260,6 +267,15 @@ room for it without halving the 128 states. The design implements the estimate
 as required, and the review table lists the case as open. With calibration on,
 the threshold must be set above the wanted signal's correlation to keep the
 taps in place.
+
+The floating-point study in ``model/calibration_study.py`` shows this. From
+exactly designed taps and θ = 0 the taps drift by 640 LSB over 40 updates per
+band and the reconstruction error rises to about -25 dB. The same study found
+one estimate that does hold calibrated taps and reduces a sub-converter gain
+fault (from -38.7 to -52 dB): per-lane level comparison of each band, with the
+correction held in 16 lane factors outside the taps. It uses neither the output
+nor the frequency shift, so it is not the correlator the requirements
+describe, and it is left as a proposal until the requirements are settled.
 
 Tap bank
 --------
