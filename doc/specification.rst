@@ -38,7 +38,7 @@ Formats
      - h x sample, exact, 24 bits.
    * - Sum
      - 28 bits, exact. At most 4 x 4 products of magnitude at most 2^22 are
-       added, so the magnitude stays under 2^26.
+       added, so the magnitude is at most 2^26.
    * - Output sample
      - 16-bit two's complement, rounded and saturated.
    * - Correlation
