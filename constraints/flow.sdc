@@ -1,0 +1,62 @@
+# Flow constraints for synthesis, placement and repair (ps, fF)
+# Both PLL branches stay live and scan_en and scan_mode stay free, so that
+# repair sees the paths of every mode in one session.
+set constraint_dir [file dirname [info script]]
+source $constraint_dir/clocks.sdc
+
+source /opt/signoff/sdc.tcl
+
+# Band input and output stream on either PLL clock
+set a_outside [at_mean_arrival clk_a]
+set b_outside [at_mean_arrival clk_b]
+set_input_delay {*}$a_outside -max 400 [get_ports band*]
+set_input_delay {*}$a_outside -min 0 [get_ports band*]
+set_input_delay {*}$b_outside -max 500 -add_delay [get_ports band*]
+set_input_delay {*}$b_outside -min 0 -add_delay [get_ports band*]
+set_output_delay {*}$a_outside -max 500 [get_ports m_axis_*]
+set_output_delay {*}$a_outside -min 0 [get_ports m_axis_*]
+set_output_delay {*}$b_outside -max 625 -add_delay [get_ports m_axis_*]
+set_output_delay {*}$b_outside -min 0 -add_delay [get_ports m_axis_*]
+
+source $constraint_dir/north.sdc
+
+# Scan control
+set scan_control [get_ports {scan_en scan_mode}]
+set_input_delay {*}$scan_outside -max 4000 $scan_control
+set_input_delay {*}$scan_outside -min 0 $scan_control
+
+# Resets
+set_input_delay {*}$a_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$b_outside 0 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+# The core reset is asynchronous and enters a synchroniser on the core clock.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+# The register-port reset is asynchronous and enters a synchroniser on cfg_clk.
+set_max_delay -ignore_clock_latency 20000 -from [get_ports cfg_rst_n]
+# Both resets are asynchronous, so their hold checks mean nothing.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+source $constraint_dir/crossings.sdc
+
+# Crossings seen only with scan_mode free
+# The register port's flops run on cfg_clk or on scan_clk, never on both at
+# once, so paths between the two get the port's own period, which its 10 ns
+# budgets need.
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks cfg_clk] -to [get_clocks scan_clk]
+# The same flops seen the other way round.
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks scan_clk] -to [get_clocks cfg_clk]
+# One clock drives these flops at a time, so hold between the two means nothing.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks scan_clk]
+# The same flops seen the other way round.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks cfg_clk]
+# With scan_mode free the rate select on scan_clk reaches the switch's enable
+# synchronisers, which shift mode blocks.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks clk_a]
+# The same for the clk_b side.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks scan_clk] -to [get_clocks clk_b]
+# Those synchronisers make hold between the clocks meaningless.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
+# Scan control is held still whenever the PLL clocks or cfg_clk clock the
+# flops (the mode constraints fix it by case analysis), so its paths into
+# those domains get the scan_clk period after its 4 ns budget.
+set_max_delay -ignore_clock_latency 14000 -from $scan_control -to [get_clocks {clk_a clk_b cfg_clk}]

@@ -1,0 +1,97 @@
+# Seille-HFB flow through placement, included by the top-level Makefile.
+# Every stage reruns only when the content of its inputs changes.
+
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(FLOW_RTL)),)
+FLOW_RTL := $(wildcard rtl/*.sv)
+endif
+export FLOW_RTL
+
+FLOW_STAGE := flow/stage.sh
+FLOW_OPENROAD := openroad -no_init -exit
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/stage.sh
+FLOW_SDC := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+.PHONY: flow-synth flow-floorplan flow-macro-place flow-pdn flow-tapcell flow-scan-swap \
+        flow-global-place flow-detail-place flow-reports flow-cts-trial flow-check flow-check-global flow-cases flow-ci flow-place flow-clean
+
+flow-synth:
+	@$(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v $(FLOW_RTL) flow/synth.tcl flow/settings.tcl flow/stage.sh \
+	  -- yosys -c flow/synth.tcl
+
+flow-floorplan: flow-synth
+	@$(FLOW_STAGE) floorplan $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/floorplan.tcl
+
+flow-macro-place: flow-floorplan
+	@$(FLOW_STAGE) macro_place $(FLOW_BUILD)/macro_place.odb $(FLOW_BUILD)/floorplan.odb flow/macro_place.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/macro_place.tcl
+
+flow-pdn: flow-macro-place
+	@$(FLOW_STAGE) pdn $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/macro_place.odb flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/pdn.tcl
+
+flow-tapcell: flow-pdn
+	@$(FLOW_STAGE) tapcell $(FLOW_BUILD)/tapcell.odb $(FLOW_BUILD)/pdn.odb flow/tapcell.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/tapcell.tcl
+
+flow-scan-swap: flow-tapcell
+	@$(FLOW_STAGE) scan_swap $(FLOW_BUILD)/scan_swap.odb $(FLOW_BUILD)/tapcell.odb flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/scan_swap.tcl
+
+flow-global-place: flow-scan-swap
+	@$(FLOW_STAGE) global_place $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/global_place.tcl
+
+flow-detail-place: flow-global-place
+	@$(FLOW_STAGE) detail_place $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/detail_place.tcl
+
+flow-reports: flow-detail-place
+	@$(FLOW_STAGE) report_full_span $(FLOW_BUILD)/reports/place_full_span.summary.txt $(FLOW_BUILD)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- env FLOW_MODE=full_span $(FLOW_OPENROAD) flow/report_timing.tcl
+	@$(FLOW_STAGE) report_flow $(FLOW_BUILD)/reports/place_flow.summary.txt $(FLOW_BUILD)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- env FLOW_MODE=flow $(FLOW_OPENROAD) flow/report_timing.tcl
+
+# The clock-tree trial works on a copy in memory and feeds nothing downstream.
+flow-cts-trial: flow-detail-place
+	@$(FLOW_STAGE) cts_trial $(FLOW_BUILD)/reports/cts_trial.txt $(FLOW_BUILD)/detail_place.odb flow/cts_trial.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/cts_trial.tcl
+
+# Floorplan and scan targets, after detailed placement and, in CI, after global placement
+flow-check: flow-detail-place
+	FLOW_DB=$(FLOW_BUILD)/detail_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+flow-check-global: flow-global-place
+	FLOW_DB=$(FLOW_BUILD)/global_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Bad inputs that the flow's stop conditions and the floorplan check must refuse
+flow-cases: flow-global-place
+	@set -e; for case in tests/cases/floorplan_unmatched.sdc tests/cases/floorplan_unconstrained.sdc \
+	    tests/cases/floorplan_overlap.def tests/cases/floorplan_open_supply.tcl; do \
+	  FLOW_CASE=$$case $(FLOW_OPENROAD) flow/gate_case.tcl > $(FLOW_BUILD)/logs/case_$$(basename $$case).log 2>&1 \
+	    || { echo "flow-cases: $$case was accepted"; exit 1; }; \
+	  echo "flow-cases: $$case refused"; \
+	done
+	@if FLOW_DB=$(FLOW_BUILD)/global_place.odb FLOW_DEF_UPDATE=tests/cases/floorplan_turned_macro.def \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/case_turned_macro.log 2>&1; then \
+	  echo "flow-cases: turned macro passed the floorplan check"; exit 1; fi
+	@grep -q '^FAIL macro_orientation' $(FLOW_BUILD)/logs/case_turned_macro.log
+	@grep -q '^FAIL pin_sides' $(FLOW_BUILD)/logs/case_turned_macro.log
+	@echo "flow-cases: tests/cases/floorplan_turned_macro.def refused"
+	@if FLOW_DB=$(FLOW_BUILD)/global_place.odb FLOW_SETTINGS=tests/cases/floorplan_m8_settings.tcl \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/case_m8_settings.log 2>&1; then \
+	  echo "flow-cases: M8 settings passed the floorplan check"; exit 1; fi
+	@grep -q '^FAIL settings:routing_layers' $(FLOW_BUILD)/logs/case_m8_settings.log
+	@echo "flow-cases: tests/cases/floorplan_m8_settings.tcl refused"
+
+flow-place: flow-reports flow-check
+
+flow-ci: flow-check-global flow-cases
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

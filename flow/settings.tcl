@@ -1,0 +1,70 @@
+# Seille-HFB flow settings, read by every stage and by scripts/check_floorplan.tcl
+
+set design_name seille_hfb
+set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 4
+
+# Libraries
+set vt_tags {L R SL}
+proc kit_libs {corner} {
+  set libs {}
+  foreach vt $::vt_tags {
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                   SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+      lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  return $libs
+}
+set slow_libs [kit_libs SS]
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Synthesis
+set synth_period_ps 1000
+set synth_flop_lib $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set target_utilization 0.56
+set utilization_tolerance 0.03
+set aspect_ratio 1.25
+set die_margin 2.16
+set site_name asap7sc7p5t
+set min_core_width 134.0
+
+# Macros and pins
+set macro_halo 2.0
+set channel_width 10.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Scan
+set scan_skip_pattern {u_clock_switch.*}
+
+# Placement and repair
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.70
+set setup_margin_ps 0

@@ -1,0 +1,2 @@
+# Clocks and port electrics only, so every port path is left untimed
+source constraints/clocks.sdc
