@@ -23,26 +23,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_a",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "seille_hfb_tb",
-    "files": ["model/hfb_model_pkg.sv", "tb/hfb_tb_pkg.sv", "tb/seille_hfb_tb.sv"],
+    "files": [
+      "model/hfb_model_pkg.sv",
+      "tb/hfb_tb_pkg.sv",
+      "tb/seille_hfb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=alt_rate",
+      "+test=calibration",
+      "+test=cal_meetings",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=rate_switch",
+      "+test=switch_resets",
+      "+test=registers",
+      "+test=scan",
+      "+test=arith"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hfb_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/full_span.sdc"]},
-  "goal": {"figure": "bench_output_samples_per_kclk", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/full_span.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_samples_per_kclk",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

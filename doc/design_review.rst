@@ -70,8 +70,8 @@ First review
      - serious
      - Three ICGs into one OR3 at the tree root, SLVT clock cells, budget
        20 + 20 + 40 + 15 + 225 ps, clock-tree trial at the first placement.
-     - clock-tree trial on the placed database (``make cts_trial``), figures
-       in runs/
+     - clock-tree trial on the placed database (``make flow-cts-trial``),
+       run record "Run 03: first placement and clock-tree trial"
    * - R7
      - Macros clocked 50 ps early with a 50 ps skew target left 0 to -4 ps of
        hold at macro inputs driven by fast flops at FF.
@@ -124,8 +124,9 @@ Second review
        per calibration state, and the tap memories have no room for one
        without halving the 128 states. Open, and raised against the
        requirements.
-     - ``model/calibration_study.py`` (floating-point filter bank) shows the
-       drift; listed as open in the README
+     - ``model/calibration_study.py`` (floating-point filter bank), run
+       record "Run 02: calibration study": taps drift by 640 LSB from a
+       designed set; listed as open in the README
    * - S2
      - A rate switch left the stream live, so the consumer sampled held or
        lost words with TVALID high while the clock changed.

@@ -54,7 +54,9 @@ For output phase p (0 or 1), band b and core clock n, the sum is
 
    S_p[n] = \sum_{b=0}^{3} \sum_{t=0}^{T-1} h_{p,b,t} \, x_b[4n + w - d_b - t]
 
-where T is TAPS (the sizing parameter, 2 to 4, set to 3), w is the window
+where T is TAPS (the sizing parameter, 2 to 4, set to 4 by the first
+synthesis, see the run record "Run 01: first synthesis and the choice of
+TAPS"), w is the window
 select (0 to 3) and d_b the alignment of band b (0 to 3). Window and alignment
 are one select in front of the multipliers, so the sample index
 4n + w - d_b - t reaches back at most 6 samples, into word n-2. A band word that
@@ -176,8 +178,11 @@ calibration is enabled (or after a rate switch releases the core), with band
 order 0, 1, 2, 3, 0, and so on, so one band is refreshed every 4,096 clocks and
 each band every 16,384.
 
-At the start of its window the band latches the calibration state s. The
-window's read, write-back and reload all use this state.
+At the start of its window the band latches the calibration state s and the
+number of blocks N. The window's read, write-back and reload all use this
+state. CAL_STEP and CAL_THRESHOLD are read at the update, and WINDOW, ALIGN
+and CAL_SHIFT during each pass, so the host should change them only while
+calibration is off.
 
 Correlation
 ~~~~~~~~~~~
@@ -242,12 +247,14 @@ the block boundary that ends the window, when the next band's window starts.
 The output whose band word is the first of the next window is the first to use
 them. A tap update does not drop TVALID.
 
-A window is dropped (no write-back that has not happened yet, no shadow
-load) when calibration is disabled, the calibration state is written, a rate
+A window is dropped (no write-back that has not happened yet, and no swap at
+its end) when calibration is disabled, the calibration state is written, a rate
 switch holds the core, or the core is reset during it. When the calibration
 state is written, every band's shadow taps reload from the new state and the
 window restarts with the same band at the next block boundary, so a state's
-taps never land in another state's entry.
+taps never land in another state's entry. A window dropped after its
+write-back leaves the written taps in the band's shadow set, and they become
+active with the band's next completed window.
 
 Known weakness of the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +275,8 @@ as required, and the review table lists the case as open. With calibration on,
 the threshold must be set above the wanted signal's correlation to keep the
 taps in place.
 
-The floating-point study in ``model/calibration_study.py`` shows this. From
+The floating-point study in ``model/calibration_study.py`` shows this (run
+record "Run 02: calibration study"). From
 exactly designed taps and θ = 0 the taps drift by 640 LSB over 40 updates per
 band and the reconstruction error rises to about -25 dB. The same study found
 one estimate that does hold calibrated taps and reduces a sub-converter gain
@@ -289,7 +297,9 @@ and every later one use the new taps.
 A reload reads entry s (the current calibration state) of all eight tap
 memories into the shadow sets. It is requested when the stream is enabled and
 whenever the calibration state is written. The shadow sets become active at
-the first block boundary at least 4 clocks after the request, and TVALID stays
+the first block boundary at least 4 clocks after the request (a request at
+block offset 251 or earlier swaps at the end of that block, one at 252 to 255
+at the end of the next), and TVALID stays
 low from the request until the output of the first band word after that
 boundary. So after a reload the first valid output is always the output of a
 word at block address 0, computed with the new state's taps.
@@ -492,8 +502,11 @@ Floorplan
 
 The core area is the standard-cell area plus 8,567 um2 of macros, over 0.56.
 With 50,000 cells at about 0.12 um2 that is about 26,000 um2, a core of about
-144 um by 180 um (height 1.25 times the width). The figures are fixed at the
-first placement.
+144 um by 180 um (height 1.25 times the width). The first synthesis at TAPS =
+4 gave about 16,500 um2 of cells (counted as scan flops) and macros, so the
+floorplan stage sizes the core at 153.3 um by 191.7 um (run record "Run 01:
+first synthesis and the choice of TAPS"). The outline joins the limits at
+RTL freeze.
 
 Data flows west to east through a corridor about 96 um tall across the middle
 of the core. Band lanes 0 to 3 run from south to north in the order of their

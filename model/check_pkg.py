@@ -209,7 +209,8 @@ def make_calibration(directory, generator):
            for clock in range(CALIBRATION_CLOCKS)])
     write(directory / "calibration_windows.hex",
           [record((window.band, 4), (window.first_clock, 20),
-                  *[(window.correlations[phase][tap], 40) for phase in range(2) for tap in range(3)],
+                  *[(window.correlations[phase][tap] if tap < len(window.correlations[phase]) else 0, 40)
+                    for phase in range(2) for tap in range(4)],
                   *[(entry, 64) for entry in window.entries_written])
            for window in result.windows])
     steps = sum(1 for window in result.windows for phase in range(2)

@@ -5,7 +5,7 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-TAPS = 3
+TAPS = 4
 BANDS = 4
 PHASES = 2
 LANES = 4
@@ -429,8 +429,9 @@ def check_block_correlation():
 def check_calibration():
     # Band 0 phase 0 has h = 1 on tap 0 and every band 0 sample is 1, so
     # y_0 = 1 and C_0 = (256, -255, 255) over one block, of which only tap 0
-    # reaches the threshold of 256 and steps to zero.
-    settings = Settings(cal_blocks=1, cal_step=16, cal_threshold=1, cal_state=3)
+    # reaches the threshold of 256 and steps to zero. The case is worked at
+    # three taps, so bits 63:48 of the entry are unused and kept.
+    settings = Settings(cal_blocks=1, cal_step=16, cal_threshold=1, cal_state=3, tap_count=3)
     memory = {(0, 0, 3): make_entry([0x0010, 0, 0], 0xABCD << 48)}
     clocks = WINDOW_CLOCKS + 16
     words = [[make_word([1] * LANES), 0, 0, 0] for _ in range(clocks)]

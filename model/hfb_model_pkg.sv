@@ -15,7 +15,7 @@
 // testbench's own package stays unambiguous.
 package hfb_model_pkg;
 
-  localparam int MODEL_TAPS = 3;
+  localparam int MODEL_TAPS = 4;
   localparam int MODEL_BANDS = 4;
   localparam int MODEL_BLOCK_CLOCKS = 256;
 

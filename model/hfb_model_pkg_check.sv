@@ -54,7 +54,7 @@ module hfb_model_pkg_check;
   logic [79:0] calibration_memory [17];
   logic [195:0] calibration_words [CALIBRATION_CLOCKS + 1];
   logic [35:0] calibration_expected [CALIBRATION_CLOCKS + 1];
-  logic [391:0] calibration_windows [CALIBRATION_WINDOWS + 1];
+  logic [471:0] calibration_windows [CALIBRATION_WINDOWS + 1];
 
   task automatic fail(input string message);
     failures++;
@@ -287,7 +287,7 @@ module hfb_model_pkg_check;
     logic [31:0] output_block [256];
     logic signed [39:0] correlations [2][4];
     logic [63:0] written [2];
-    logic [391:0] record;
+    logic [471:0] record;
     logic [87:0] settings;
     bit valids [3];
     bit valid;
@@ -367,13 +367,13 @@ module hfb_model_pkg_check;
           memory[key] = written[phase];
           for (int tap = 0; tap < MODEL_TAPS; tap++) begin
             checks++;
-            if (correlations[phase][tap] != record[328 - 40 * (3 * phase + tap) +: 40])
+            if (correlations[phase][tap] != record[408 - 40 * (4 * phase + tap) +: 40])
               fail($sformatf("window %0d phase %0d tap %0d: correlation %0d", window_index, phase, tap,
                              correlations[phase][tap]));
           end
         end
         checks++;
-        if (int'(record[391:388]) != window_band || int'(record[387:368]) != first ||
+        if (int'(record[471:468]) != window_band || int'(record[467:448]) != first ||
             written[0] != record[127:64] || written[1] != record[63:0])
           fail($sformatf("window %0d: entries %h %h, expected %h", window_index, written[0], written[1],
                          record[127:0]));

@@ -5,7 +5,7 @@
 // its status, release the core, then acknowledge the host.
 
 module hfb_cfg_port #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic        cfg_clk,
     input  logic        cfg_rst_n,
@@ -121,12 +121,16 @@ module hfb_cfg_port #(
     port_state_t state;
 
     // Command
-    // A new access starts only after both core handshakes have returned to
-    // idle, since a reset of either side can leave an acknowledge standing.
+    // An access that uses a core handshake starts only after both handshakes
+    // have returned to idle, since a reset of either side can leave an
+    // acknowledge standing. Port registers other than a RATE write don't
+    // wait, so they always complete in 2 cycles.
     logic [9:0] request_address;
+    logic request_uses_core;
     logic accept;
 
-    assign accept = (state == IDLE) & cfg_req & ~acknowledge_seen & ~hold_seen;
+    assign request_uses_core = ((cfg_addr[9:8] == 2'b00) & (cfg_addr[7:4] != 4'h0)) | (cfg_we & (cfg_addr == RATE_ADDRESS));
+    assign accept = (state == IDLE) & cfg_req & (~request_uses_core | (~acknowledge_seen & ~hold_seen));
 
     always_ff @(posedge port_clk) begin
         if (accept) begin

@@ -9,7 +9,7 @@
 module hfb_lms
     import hfb_pkg::*;
 #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic                          clk,
     input  logic                          rst,
@@ -346,8 +346,8 @@ module hfb_lms
 
             assign tap = old_entry[p][16*t +: 16];
             assign step_here = step[p][t];
-            assign moved = step_up[p][t] ? $signed({tap[15], tap}) + $signed({9'd0, cal_step})
-                                         : $signed({tap[15], tap}) - $signed({9'd0, cal_step});
+            assign moved = step_up[p][t] ? signed'({tap[15], tap}) + signed'({9'd0, cal_step})
+                                         : signed'({tap[15], tap}) - signed'({9'd0, cal_step});
             assign moved_tap = moved[15:0];
 
             always_comb begin

@@ -7,7 +7,7 @@
 module hfb_synthesis_lane
     import hfb_pkg::*;
 #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic                                 clk,
     input  logic                                 rst,

@@ -8,7 +8,7 @@
 module hfb_tap_bank
     import hfb_pkg::*;
 #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic                                        clk,
     input  logic                                        rst,

@@ -3,7 +3,7 @@
 module seille_hfb
     import hfb_pkg::*;
 #(
-    parameter int TAPS = 3
+    parameter int TAPS = 4
 ) (
     input  logic        clk_a,
     input  logic        clk_b,
