@@ -23,7 +23,7 @@ model-check:
 early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-check bench flow-ci early
+ci: model-check bench mutants flow-ci early
 
 signoff: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Figures at SS in full span unless
+said otherwise. A blank cell is a figure the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - 01 sizing, TAPS = 2
+     - 3f7ab16
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23,442
+   * - 01 sizing, TAPS = 3
+     - 3f7ab16
+     - detailed placement
+     - 0 (+24.2)
+     - 0
+     - 
+     - 
+     - 
+     - 26,424
+   * - 01 sizing, TAPS = 4
+     - 3f7ab16
+     - detailed placement
+     - 0 (+8.0)
+     - 0
+     - 
+     - 
+     - 
+     - 29,388
+   * - 02 calibration study
+     - 34bc823
+     - model only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 03 placement and tree trial
+     - 37e6486
+     - detailed placement, tree trial
+     - 0 (+21.8)
+     - 0
+     - 
+     - 
+     - 
+     - 29,399
+
+The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
+run --record``); no whole sign-off run has been made yet.
