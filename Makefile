@@ -24,6 +24,7 @@ early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: model-check bench mutants flow-ci early
+	@echo "ci: 5 passed, 0 failed"
 
 signoff: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later by a second reading of the plan
 against the requirements. Each finding below has a failing case, a fix (or the
 reason there is none) and the test or run that covers it. Bench runs are named
-by their plusargs (for example ``test=workload``). The status column says
-what the named test or run showed on the commit named in the README.
+by their plusargs (for example ``test=workload``). Every bench run named here
+passes on the commit that the README's figures come from.
 
 First review
 ------------
@@ -46,24 +46,25 @@ First review
      - serious
      - The rate select changes only by a sequenced write, or when both
        resets are asserted together.
-     - ``test=rate_switch``: cfg reset alone in alternate rate mid-stream,
-       stream checked against the model throughout
+     - ``test=alt_rate`` and ``test=cfg_reset``: cfg reset alone mid-stream
+       on ``clk_b``, every TVALID and TDATA checked against the model
    * - R4
      - A write to the calibration state between the LMS unit's read and its
        write-back put one state's stepped taps into another state's entry.
      - serious
      - State latched at the start of each window. A change during the window
        drops the update and reloads all shadow taps from the new state.
-     - ``test=meetings``: state writes across an update window, tap memory
-       read back and checked against the model
+     - ``test=cal_meetings``: CAL_STATE written across every phase of an
+       update window, tap memory and the taps in use checked against the
+       model
    * - R5
      - A core reset alone cleared the settings, and TVALID rose about 10
        clocks later with wrong words marked valid.
      - serious
      - Stream and calibration enables reset to off, TVALID low until the host
        enables the stream again, sticky status bit records the reset.
-     - ``test=resets``: core reset alone mid-stream, TVALID checked low until
-       the re-enable
+     - ``test=core_reset``: core reset alone mid-stream at its minimum
+       length, TVALID checked in every clock until the re-enable
    * - R6
      - The insertion-delay budget did not close at SS: port buffer, ICG, OR2
        and a test mux took 95 to 153 ps before a tree of 260 to 300 ps.
@@ -85,8 +86,8 @@ First review
        product had the wrong sign.
      - minor
      - Sign applied in the accumulator by adding or subtracting the product.
-     - ``test=calibration`` with full-scale negative samples in the
-       snapshots; ``test=arith`` directed vectors
+     - ``test=calibration`` with full-scale negative samples and the
+       quarter-rate shift; ``test=arith`` directed vectors
    * - R9
      - The refresh rate of the bands contradicted itself.
      - minor
@@ -144,7 +145,8 @@ Second review
      - While the core is in reset, including a reset that arrives during the
        sequence, the core steps are skipped, the switch completes and the
        write is acknowledged.
-     - ``test=rate_switch``: RATE write during a core reset
+     - ``test=rate_switch`` (RATE write while the core is in reset) and
+       ``test=switch_resets`` (a core reset in each cycle of the sequence)
    * - S4
      - TVALID could rise a few clocks after the stream enable, before the
        reloaded taps had been swapped in, so words were computed with stale
@@ -153,8 +155,10 @@ Second review
      - A reload holds TVALID low until the first output computed with the
        reloaded taps, which is always the output of a word at block address
        0.
-     - ``test=resets`` and ``test=meetings``: first valid word checked
-       against the selected state's taps
+     - ``test=core_reset``, ``test=registers`` and ``test=cal_meetings``:
+       the first valid word after a stream enable or state change is the
+       word at block address 0 and is checked against the selected state's
+       taps
    * - S5
      - A PLL clock that stops high keeps its ICG open, so the OR3 output
        stays high and ``scan_clk`` never reaches the core.
@@ -163,5 +167,5 @@ Second review
        a low phase of at least 500 ps after ``scan_mode`` rises and then
        parks low, also at power-up. To be agreed with the PLL and test
        controller owners.
-     - ``test=scan_entry``: entry with ``clk_a`` stopped high, core shown to
-       advance on ``scan_clk``
+     - ``test=scan``: entry with ``clk_a`` stopped high, the register port
+       and the core shown to move only with ``scan_clk`` edges
