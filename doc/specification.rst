@@ -299,10 +299,12 @@ memories into the shadow sets. It is requested when the stream is enabled and
 whenever the calibration state is written. The shadow sets become active at
 the first block boundary at least 4 clocks after the request (a request at
 block offset 251 or earlier swaps at the end of that block, one at 252 to 255
-at the end of the next), and TVALID stays
-low from the request until the output of the first band word after that
-boundary. So after a reload the first valid output is always the output of a
-word at block address 0, computed with the new state's taps.
+at the end of the next). TVALID is low for the output of every band word
+taken from the request's clock on, until the first band word after that
+boundary. Outputs of words taken before the request still leave with TVALID
+high, so TVALID falls up to 8 clocks after the request. After a reload the
+first valid output is always the output of a word at block address 0,
+computed with the new state's taps.
 
 Register-port writes to the tap memories change only the memories. They reach
 the active taps through a reload or through the LMS unit's read of that entry.

@@ -86,17 +86,17 @@ module hfb_faulty_dut (
   end
 
   // Counters on cfg_clk, of accesses that have ended
-  int reads_acknowledged = 0;
+  int reads_ended = 0;
   int tap_low_writes = 0;
   int idle_cycles = 0;
-  bit last_ack = 1'b0;
   bit low_write_seen = 1'b0;
+  bit read_seen = 1'b0;
   always @(posedge cfg_clk) begin
-    if (inner_ack && !last_ack && !cfg_we) reads_acknowledged++;
+    if (read_seen && !cfg_req) reads_ended++;
+    read_seen = cfg_req && !cfg_we;
     if (low_write_seen && !cfg_req) tap_low_writes++;
     low_write_seen = cfg_req && cfg_we && cfg_addr == 10'h021;
     idle_cycles = (cfg_req || inner_ack) ? 0 : idle_cycles + 1;
-    last_ack = inner_ack;
   end
 
   always_comb begin
@@ -117,7 +117,7 @@ module hfb_faulty_dut (
       end
       "band_flip": if (valid_words == 700) band0_in = band0_data ^ 48'h1;
       "valid_flip": if (valid_words == 700) band1_valid_in = !band1_valid;
-      "rdata_flip": if (reads_acknowledged == 12 && inner_ack && !cfg_we) cfg_rdata = inner_rdata ^ 32'h1;
+      "rdata_flip": if (reads_ended == 12 && inner_ack && cfg_req && !cfg_we) cfg_rdata = inner_rdata ^ 32'h1;
       "ack_spurious": if (clocks > 2000 && idle_cycles >= 3 && idle_cycles < 5) cfg_ack = 1'b1;
       "tap_write": if (tap_low_writes == 3 && cfg_req && cfg_we && cfg_addr == 10'h021) wdata_in = cfg_wdata ^ 32'h0010_0000;
       "step_write": if (cfg_req && cfg_we && cfg_addr == 10'h016) wdata_in = cfg_wdata ^ 32'h0000_0010;
