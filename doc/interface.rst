@@ -394,6 +394,8 @@ follows.
      - The register read waits; it returns the entry as it is in the clock
        of the read, which may be before or after a write-back of the same
        window. The order is free.
+   * - Register-port tap write and a reload of the same entry
+     - The reload waits for the write and reads the written value.
    * - Register port and LMS on CAL_STATE
      - A write to CAL_STATE drops the current window (no write-back that has
        not yet happened), reloads every band's shadow taps from the new

@@ -84,7 +84,7 @@ module seille_hfb_tb;
   // ------------------------------------------------------------------
   // Clocks
 
-  typedef enum int {CLOCK_RUN, CLOCK_HOLD_HIGH, CLOCK_PARK_LOW} clock_mode_t;
+  typedef enum int {CLOCK_RUN, CLOCK_HOLD_HIGH, CLOCK_PARK_LOW, CLOCK_STEPPED} clock_mode_t;
 
   clock_mode_t clk_a_mode = CLOCK_RUN;
   clock_mode_t clk_b_mode = CLOCK_RUN;
@@ -111,9 +111,12 @@ module seille_hfb_tb;
   // ------------------------------------------------------------------
   // Band words
 
-  typedef enum int {BAND_RANDOM, BAND_ZERO, BAND_NEGATIVE, BAND_EDGES, BAND_SMALL} band_pattern_t;
+  typedef enum int {BAND_RANDOM, BAND_ZERO, BAND_NEGATIVE, BAND_EDGES, BAND_SMALL, BAND_PERIODIC} band_pattern_t;
 
   band_pattern_t band_pattern [4] = '{default: BAND_RANDOM};
+
+  // One fixed block of words per band, repeated every block
+  logic [47:0] periodic_word [4][256];
   int valid_drop_permille = 0;
   bit impulse_request = 1'b0;
   logic [47:0] impulse_word [4] = '{default: 48'h0};
@@ -231,6 +234,7 @@ module seille_hfb_tb;
   int window_state = 0;
   int window_blocks = 14;
   logic signed [39:0] correlation [2][4];
+  logic signed [39:0] first_block_correlation [2][4];
   longint correlation_next = 0;
   longint last_checked = -1;
   logic [63:0] lms_result [2];
@@ -372,6 +376,7 @@ module seille_hfb_tb;
       case (clk_b_mode)
         CLOCK_RUN: clk_b = ~clk_b;
         CLOCK_HOLD_HIGH: clk_b = 1'b1;
+        CLOCK_STEPPED: ;
         default: clk_b = 1'b0;
       endcase
       #(CLK_B_PERIOD / 2.0);
@@ -799,7 +804,8 @@ module seille_hfb_tb;
       impulse_launch_edge = edge_count;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        band_data[b] = pattern_word(band_pattern[b], address);
+        band_data[b] = (band_pattern[b] == BAND_PERIODIC) ? periodic_word[b][address] :
+                       pattern_word(band_pattern[b], address);
         band_valid[b] = (valid_drop_permille == 0) ? 1'b1 : ($urandom_range(999) >= valid_drop_permille);
       end
     end
@@ -1363,6 +1369,7 @@ module seille_hfb_tb;
       if (hypothesis_on && correlation_next >= hypothesis_from) break;
       accumulate(correlation_next);
       correlation_next++;
+      if (correlation_next == window_start + BLOCK_CLOCKS) first_block_correlation = correlation;
     end
   endfunction
 
@@ -2456,9 +2463,13 @@ module seille_hfb_tb;
     band_pattern_t patterns [4] = '{BAND_RANDOM, BAND_EDGES, BAND_NEGATIVE, BAND_RANDOM};
     longint next_start;
     int band;
-    watchdog_ns = 80000.0;
+    longint predicted;
+    longint magnitude;
+    logic [31:0] threshold;
+    watchdog_ns = 100000.0;
     $display("TEST calibration: one window per band with 1, 2, 3 and 14 blocks, band data at the block",
-             " edges, full-scale negative samples with the quarter-rate shift, and a threshold. Every ",
+             " edges, full-scale negative samples with the quarter-rate shift, and a threshold, then eight ",
+             "windows of repeating band data with the threshold on either side of C(1,0). Every ",
              "correlation's effect (written-back entries and the taps after each swap) against the ",
              "model.");
     power_up();
@@ -2474,6 +2485,11 @@ module seille_hfb_tb;
     for (int k = 0; k < 4; k++) begin
       band = window_band;
       wait_until_edge(lms_write_edge() + 30);
+      if (k == 3)
+        for (int b = 0; b < 4; b++) begin
+          for (int a = 0; a < 256; a++) periodic_word[b][a] = random_word();
+          band_pattern[b] = BAND_PERIODIC;
+        end
       tap_check_entry(band, 0, 3);
       tap_check_entry(band, 1, 3);
       next_start = window_start + WINDOW_CLOCKS;
@@ -2489,6 +2505,26 @@ module seille_hfb_tb;
     end
     wait_until_edge(next_start + 40);
     expect_true(swap_seen_count >= 3, "fewer than three tap swaps seen");
+
+    // Threshold on the edge of C(1,0). Every band's tap steps in one window and is held in its next,
+    // so that a change of C(1,0) by 256 or more in either direction changes a written-back tap.
+    for (int k = 0; k < 8; k++) begin
+      if (edge_count > window_start + 8 * BLOCK_CLOCKS) wait_until_edge(window_start + WINDOW_CLOCKS + 1);
+      band = window_band;
+      wait_until_edge(window_start + BLOCK_CLOCKS + 64);
+      expect_true(correlation_next > window_start + BLOCK_CLOCKS, "bench: first block not correlated yet");
+      predicted = longint'(window_blocks) * longint'(first_block_correlation[1][0]);
+      magnitude = (predicted < 0) ? -predicted : predicted;
+      threshold = 32'(magnitude >> 8) + 32'(k / 4);
+      reg_write(ADDR_CAL_THRESHOLD, threshold);
+      wait_until_edge(lms_write_edge() + 30);
+      $display("NOTE band %0d: C(1,0) %0d against 256 x %0d", band, correlation[1][0], threshold);
+      expect_true(longint'(correlation[1][0]) == predicted,
+                  "bench: the periodic band data did not repeat the correlation of the first block");
+      tap_check_entry(band, 0, 3);
+      tap_check_entry(band, 1, 3);
+    end
+    wait_until_edge(window_start + 40);
   endtask
 
   // ------------------------------------------------------------------
@@ -2858,9 +2894,11 @@ module seille_hfb_tb;
   task automatic test_rate_switch();
     int latency_a;
     int latency_b;
+    int steps;
     watchdog_ns = 80000.0;
     $display("TEST rate_switch: switches each way mid-stream, a RATE write with the select it already ",
-             "has, switches with the stream off, and a RATE write while the core is in reset. TVALID ",
+             "has, switches with the stream off, one to a stopped clk_b stepped slowly, and a RATE write ",
+             "while the core is in reset. TVALID ",
              "low through each switch, stream disabled after it, latency unchanged.");
     power_up();
     clear_status();
@@ -2901,6 +2939,36 @@ module seille_hfb_tb;
     // With the stream off
     reg_write(ADDR_CONTROL, 32'h0);
     reg_write(ADDR_RATE, 32'h1);
+    reg_check(ADDR_RATE);
+    reg_write(ADDR_RATE, 32'h0);
+    reg_check(ADDR_RATE);
+
+    // clk_b stopped, then stepped once every 10 cfg cycles. The core's first pulse on clk_b comes at
+    // the third edge after the select changes, and it must lower its hold acknowledge on that clock
+    // before the write is acknowledged.
+    clk_b_mode = CLOCK_STEPPED;
+    clk_b = 1'b0;
+    steps = 0;
+    fork
+      reg_write(ADDR_RATE, 32'h1);
+      begin
+        host_cycles(40);
+        while (host_busy && !cfg_ack && steps < 20) begin
+          #1.0;
+          clk_b = 1'b1;
+          steps++;
+          host_cycles(5);
+          #1.0;
+          clk_b = 1'b0;
+          host_cycles(5);
+        end
+      end
+    join
+    clk_b_mode = CLOCK_RUN;
+    $display("NOTE RATE write acknowledged after %0d single clk_b edges", steps);
+    checks_event++;
+    if (steps < 3)
+      fail($sformatf("RATE write acknowledged after %0d clk_b edges, before the core ran on clk_b", steps));
     reg_check(ADDR_RATE);
     reg_write(ADDR_RATE, 32'h0);
     reg_check(ADDR_RATE);

@@ -99,6 +99,22 @@ module hfb_faulty_dut (
     idle_cycles = (cfg_req || inner_ack) ? 0 : idle_cycles + 1;
   end
 
+  // clk_b edges seen during a RATE write, and cfg cycles since the last one
+  int rate_b_edges = 0;
+  int rate_b_quiet = 0;
+  bit clk_b_moved = 1'b0;
+  logic rate_write;
+  assign rate_write = cfg_req && cfg_we && cfg_addr == 10'h002;
+  always @(posedge clk_b) begin
+    if (rate_write) rate_b_edges++;
+    clk_b_moved = 1'b1;
+  end
+  always @(posedge cfg_clk) begin
+    if (!rate_write) rate_b_edges = 0;
+    rate_b_quiet = clk_b_moved ? 0 : rate_b_quiet + 1;
+    clk_b_moved = 1'b0;
+  end
+
   always_comb begin
     m_axis_tdata = inner_tdata;
     m_axis_tvalid = inner_tvalid;
@@ -121,6 +137,10 @@ module hfb_faulty_dut (
       "ack_spurious": if (clocks > 2000 && idle_cycles >= 3 && idle_cycles < 5) cfg_ack = 1'b1;
       "tap_write": if (tap_low_writes == 3 && cfg_req && cfg_we && cfg_addr == 10'h021) wdata_in = cfg_wdata ^ 32'h0010_0000;
       "step_write": if (cfg_req && cfg_we && cfg_addr == 10'h016) wdata_in = cfg_wdata ^ 32'h0000_0010;
+      "threshold_nudge":
+        if (cfg_req && cfg_we && cfg_addr == 10'h017 && cfg_wdata != 32'h0 && cfg_wdata != 32'h0280_0000)
+          wdata_in = cfg_wdata + 32'd1;
+      "rate_ack_early": if (rate_write && rate_b_edges == 2 && rate_b_quiet >= 4) cfg_ack = 1'b1;
       default: ;
     endcase
   end

@@ -2,7 +2,7 @@
 # Runs the testbench around hfb_faulty_dut and fails unless every planted fault fails its run
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/tb/faults
+out=${FAULTS_OUT:-build/tb/faults}
 mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DHFB_DUT=hfb_faulty_dut \
@@ -45,6 +45,8 @@ rdata_flip|registers|reads
 ack_spurious|workload|cfg_ack high without a request
 tap_write|workload|TAP_DATA|TDATA
 step_write|workload|TAP_DATA|TDATA
+threshold_nudge|calibration|TAP_DATA|TDATA
+rate_ack_early|rate_switch|clk_b edges
 arith_expected|arith|arith record
 LIST
 if [ $status -eq 0 ]; then echo "FAULTS PASS"; else echo "FAULTS FAIL"; fi

@@ -36,7 +36,7 @@ Figures below come from commit 37e6486 unless the run says otherwise.
 | Signal layers | M1 to M7 | flow set to M2 to M7; no routing yet | run 03 |
 | Static IR drop per rail | at most 3% | not run | open |
 | Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | not run (RTL simulation only) | open |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors listed below) | `make mutants`, 37e6486 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (2 survivors listed below) | `make mutants`, see below |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
@@ -66,12 +66,13 @@ Open:
 - The rate-switch simulation on the routed netlist with extracted delays, the
   four-state Icarus run of the whole top, the scan shift simulation and the
   SLVT and utilization scripts for `make signoff`.
-- Five surviving mutants, each still to get a better test: a stuck bit of the
-  output snapshot write data (`hfb_stream_out`, bit 21), a stuck bit in a
-  correlator multiplicand (`hfb_correlator`, phase 1 tap 0, bit 9), the
-  core-reset term of the rate-switch release wait (`hfb_cfg_port`), the LMS
-  read's priority over a reload (`hfb_lms`), and the reset value of
-  `reload_waiting` (`hfb_tap_bank`).
+- Two surviving mutants of the control draw, which by our reasoning change
+  no output that the specification defines, so no test can catch them (no
+  proof was run): the LMS read's priority over a reload in the same clock
+  (`hfb_lms`; both read the same entry, which nothing can write in that
+  clock), and the reset value of `reload_waiting` (`hfb_tap_bank`; the
+  unrequested reload only fills shadow taps, which the stream enable reloads
+  before any valid output).
 - Coverage is not measured yet.
 
 ## Using the repository
