@@ -17,7 +17,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/stage.sh
 FLOW_SDC := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 .PHONY: flow-synth flow-floorplan flow-macro-place flow-pdn flow-tapcell flow-scan-swap \
-        flow-global-place flow-detail-place flow-reports flow-cts-trial flow-check flow-check-global flow-cases flow-ci flow-place flow-clean
+        flow-global-place flow-detail-place flow-reports flow-cts-trial flow-check flow-check-global flow-cases flow-ci flow-place flow-clean \
+        flow-scan-stitch flow-check-scan flow-scan-cases flow-cts flow-cts-reports flow-global-route flow-detail-route
 
 flow-synth:
 	@$(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v $(FLOW_RTL) flow/synth.tcl flow/settings.tcl flow/stage.sh \
@@ -92,6 +93,46 @@ flow-cases: flow-global-place
 flow-place: flow-reports flow-check
 
 flow-ci: flow-check-global flow-cases
+
+# Stages after placement
+flow-scan-stitch: flow-detail-place
+	@$(FLOW_STAGE) scan_stitch $(FLOW_BUILD)/scan_stitch.odb $(FLOW_BUILD)/detail_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/scan_stitch.tcl
+
+# Chains traced from each scan_in to its scan_out, and the bad inputs that the trace must refuse
+flow-check-scan: flow-scan-stitch
+	FLOW_DB=$(FLOW_BUILD)/scan_stitch.odb $(FLOW_OPENROAD) scripts/check_scan_chains.tcl
+
+flow-scan-cases: flow-scan-stitch
+	@set -e; for case in tests/cases/scan_chain_meta_end.tcl tests/cases/scan_chain_unbalanced.tcl; do \
+	  if FLOW_DB=$(FLOW_BUILD)/scan_stitch.odb FLOW_DB_EDIT=$$case $(FLOW_OPENROAD) scripts/check_scan_chains.tcl \
+	      > $(FLOW_BUILD)/logs/case_$$(basename $$case .tcl).log 2>&1; then \
+	    echo "flow-scan-cases: $$case passed the chain check"; exit 1; fi; \
+	  grep -q '^FAIL' $(FLOW_BUILD)/logs/case_$$(basename $$case .tcl).log; \
+	  echo "flow-scan-cases: $$case refused"; \
+	done
+
+flow-cts: flow-scan-stitch
+	@$(FLOW_STAGE) cts $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/scan_stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/cts.tcl
+
+FLOW_CTS_VIEWS := full_span:slow full_span:fast alt_rate:slow alt_rate:fast scan_shift:slow scan_shift:fast
+
+flow-cts-reports: flow-cts
+	@set -e; for view in $(FLOW_CTS_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  $(FLOW_STAGE) report_cts_$${mode}_$$corner $(FLOW_BUILD)/reports/clocks_cts_$${mode}_$$corner.txt $(FLOW_BUILD)/cts.odb \
+	    flow/report_clocks.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	    -- env FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE_DB=cts $(FLOW_OPENROAD) flow/report_clocks.tcl; \
+	done
+
+flow-global-route: flow-cts
+	@$(FLOW_STAGE) global_route $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/global_route.tcl
+
+flow-detail-route: flow-global-route
+	@$(FLOW_STAGE) detail_route $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/detail_route.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

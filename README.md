@@ -36,7 +36,7 @@ Figures below come from commit 37e6486 unless the run says otherwise.
 | Signal layers | M1 to M7 | flow set to M2 to M7; no routing yet | run 03 |
 | Static IR drop per rail | at most 3% | not run | open |
 | Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | not run (RTL simulation only) | open |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (2 survivors listed below) | `make mutants`, see below |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (2 survivors listed below) | `make mutants`, c7e0e54 |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
