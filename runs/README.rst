@@ -62,5 +62,15 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 29,399
 
+   * - 04 scan, tree and global route (trial)
+     - a1006f7
+     - global routing
+     - -31.6 (trial scan-port bounds)
+     - -585.6
+     - -11.9
+     - 0
+     - 
+     - 29,399
+
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``); no whole sign-off run has been made yet.

@@ -1,0 +1,302 @@
+# Clock trees, the macro branch, and timing repair at the slow and fast corners
+source flow/load.tcl
+
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [kit_libs FF] $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/scan_stitch.odb
+read_constraints constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# Clock wires will be routed on M5 and M6; the platform's default clock
+# wire is almost three times as resistive as M5.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+# The macros leave the core net so that the tree builder balances the flops
+# alone. They get a branch of their own below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        dict lappend macro_pins $inst $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# Trees
+# The PLL nets carry each clock only to its gate and the switch's own flops.
+# Left to the tree builder they get buffers that balance those four flops
+# against the core, about 40 ps in front of the OR3, so they are skipped and
+# the core tree is found through scan_clk.
+set_cts_config -skip_nets {clk_a clk_b}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late arrival of a clock's rising edge at an odb pin at the slow corner
+proc arrival {iterm clock} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [$iterm getName]]
+  set best ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> corner name] && $name eq $clock && $corner eq "slow"} {
+      if {$best eq "" || [$path arrival] > $best} {
+        set best [$path arrival]
+      }
+    }
+  }
+  $paths finish
+  if {$best eq ""} {
+    error "no $clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $best
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Every edit is legalised and timed afresh before the next reading
+proc refresh_timing {} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::delays_invalid
+  sta::arrivals_invalid
+}
+
+# Flops of the core tree
+set core_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
+set flop_pins {}
+set pending [list $core_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } elseif {[string match SDFH* $master]} {
+      lappend flop_pins $iterm
+    }
+  }
+}
+proc flop_mean {} {
+  set times {}
+  foreach iterm $::flop_pins {
+    lappend times [arrival $iterm clk_a]
+  }
+  return [mean $times]
+}
+
+# Macro branch
+# A buffer beside the OR3 drives a buffer at each macro group (a snapshot
+# pair, an output macro, a block of four tap memories), which drives one
+# buffer beside each macro's clock pins.
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc pin_centre {pins} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+set root_inst [$block findInst u_clock_switch.u_root]
+lassign [$root_inst getLocation] root_x root_y
+set macro_root [clock_buffer macro_clock_root BUFx12_ASAP7_75t_SL $core_net $root_x [expr {$root_y + 2 * [[$root_inst getMaster] getHeight]}]]
+set macro_root_net [[$macro_root findITerm Y] getNet]
+
+set groups {}
+dict for {inst pins} $macro_pins {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_snapshot\.g_band\[(\d)\]} $name -> band]} {
+    dict lappend groups band$band $inst
+  } elseif {[regexp {u_snapshot\.g_half\[(\d)\]} $name -> half]} {
+    dict lappend groups output$half $inst
+  } elseif {[regexp {u_tap_bank\.g_band\[(\d)\]} $name -> band]} {
+    dict lappend groups tap[expr {$band / 2}] $inst
+  } else {
+    error "macro $name belongs to no group"
+  }
+}
+
+# Each leaf buffer stands just outside its macro's pin edge, which faces east
+# for a mirrored macro.
+proc beside_pins {inst pins master} {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  lassign [pin_centre $pins] x y
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    return [list [expr {[$box xMax] + 200}] $y]
+  }
+  return [list [expr {[$box xMin] - $width - 200}] $y]
+}
+set leaf {}
+dict for {group members} $groups {
+  set pins {}
+  foreach inst $members {
+    lappend pins {*}[dict get $macro_pins $inst]
+  }
+  set group_inst [clock_buffer macro_clock_$group BUFx12_ASAP7_75t_SL $macro_root_net {*}[pin_centre $pins]]
+  foreach inst $members {
+    set name macro_clock_[string map {. _ [ {} ] {} \\ {}} [$inst getName]]
+    set leaf_inst [clock_buffer $name BUFx6f_ASAP7_75t_SL [[$group_inst findITerm Y] getNet] \
+      {*}[beside_pins $inst [dict get $macro_pins $inst] BUFx6f_ASAP7_75t_SL]]
+    foreach iterm [dict get $macro_pins $inst] {
+      $iterm connect [[$leaf_inst findITerm Y] getNet]
+    }
+    dict set leaf $inst $leaf_inst
+  }
+}
+refresh_timing
+
+# Macro lead
+# Each macro is brought to 35 to 45 ps ahead of the flop mean at the slow
+# corner, one step a round. Every macro has its own leaf buffer, so a step
+# moves one macro: an early macro gets a delay buffer in front of its leaf
+# buffer when it is far out, or a weaker leaf buffer when it is close. A late
+# one loses its delay buffer, or when it has none its leaf buffer moves up the
+# branch (group buffer, macro root, OR3 output), or gets stronger.
+set lead_low 35e-12
+set lead_high 45e-12
+set coarse_step 20e-12
+proc lead {inst target} {
+  return [expr {$target - [arrival [lindex [dict get $::macro_pins $inst] 0] clk_a]}]
+}
+
+set leaf_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set serial 0
+for {set round 0} {$round < 16} {incr round} {
+  set target [flop_mean]
+  set changed 0
+  dict for {inst leaf_inst} $leaf {
+    set lead [lead $inst $target]
+    puts [format "round %d %-52s lead %6.1f ps" $round [$inst getName] [expr {1e12 * $lead}]]
+    set size [lsearch $leaf_sizes [[$leaf_inst getMaster] getName]]
+    set input [$leaf_inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$lead > $lead_high && ($lead > $lead_high + $coarse_step || $size == 0)} {
+      set delay_inst [clock_buffer macro_clock_delay_$serial BUFx2_ASAP7_75t_SL [$input getNet] {*}[$leaf_inst getLocation]]
+      $input disconnect
+      $input connect [[$delay_inst findITerm Y] getNet]
+      incr serial
+      set changed 1
+    } elseif {$lead > $lead_high} {
+      $leaf_inst swapMaster [$db findMaster [lindex $leaf_sizes [expr {$size - 1}]]]
+      set changed 1
+    } elseif {$lead < $lead_low && $lead < $lead_low - $coarse_step && [string match macro_clock_delay_* [[$driver getInst] getName]]} {
+      set delay_inst [$driver getInst]
+      set source [[$delay_inst findITerm A] getNet]
+      set delay_net [$driver getNet]
+      $input disconnect
+      [$delay_inst findITerm A] disconnect
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_net
+      $input connect $source
+      set changed 1
+    } elseif {$lead < $lead_low - $coarse_step && [$input getNet] ne $core_net} {
+      set next [expr {[$input getNet] eq $macro_root_net ? $core_net : $macro_root_net}]
+      $input disconnect
+      $input connect $next
+      set changed 1
+    } elseif {$lead < $lead_low && $size < [llength $leaf_sizes] - 1} {
+      $leaf_inst swapMaster [$db findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  refresh_timing
+}
+
+# Group buffers left without loads
+foreach group [dict keys $groups] {
+  set group_inst [$block findInst macro_clock_$group]
+  set group_net [[$group_inst findITerm Y] getNet]
+  if {[llength [$group_net getITerms]] == 1} {
+    [$group_inst findITerm A] disconnect
+    odb::dbInst_destroy $group_inst
+    odb::dbNet_destroy $group_net
+  }
+}
+refresh_timing
+
+# Timing repair
+# Port budgets follow the built tree, so the constraints are read again now
+# that clock arrivals are real.
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_dont_use $dont_use_cells
+set hold_margin_ps 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_connect
+optimize_mirroring
+check_placement -verbose
+require_legal_macros
+require_supplies
+require_constrained
+
+set delays 0
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_delay_* [$inst getName]]} {
+    incr delays
+  }
+}
+file mkdir $report_dir
+set report [open $report_dir/cts_repair.txt w]
+puts $report "macro delay buffers $delays"
+close $report
+estimate_parasitics -placement
+report_tns -digits 1 >> $report_dir/cts_repair.txt
+report_wns -digits 1 >> $report_dir/cts_repair.txt
+report_worst_slack -max -digits 1 >> $report_dir/cts_repair.txt
+report_worst_slack -min -digits 1 >> $report_dir/cts_repair.txt
+puts [exec cat $report_dir/cts_repair.txt]
+
+save_checkpoint cts

@@ -1,0 +1,127 @@
+# Clock arrivals and slack after the tree, one mode and one corner a session
+source flow/load.tcl
+
+set mode $::env(FLOW_MODE)
+set corner $::env(FLOW_CORNER)
+set stage $::env(FLOW_STAGE_DB)
+set clock [dict get {full_span clk_a alt_rate clk_b scan_shift scan_clk} $mode]
+set corner_libs [dict get [list slow $slow_libs fast [kit_libs FF]] $corner]
+
+foreach lib [concat $corner_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late arrival of the clock's rising edge at an odb pin
+proc arrival {iterm clock} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [$iterm getName]]
+  set best ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+      if {$best eq "" || [$path arrival] > $best} {
+        set best [$path arrival]
+      }
+    }
+  }
+  $paths finish
+  if {$best eq ""} {
+    error "no $clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $best
+}
+proc ps {seconds} {
+  return [format %.1f [expr {1e12 * $seconds}]]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Sinks of the core tree
+set block [ord::get_db_block]
+set flop_pins {}
+set macro_pins {}
+set pending [list [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } elseif {[string match SDFH* [$master getName]]} {
+      lappend flop_pins $iterm
+    } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+      set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+if {![llength $flop_pins] || [llength $macro_pins] != 26} {
+  error "core tree walk found [llength $flop_pins] flops and [llength $macro_pins] macro clock pins"
+}
+
+file mkdir $report_dir
+set summary $report_dir/clocks_${stage}_${mode}_$corner.txt
+set report [open $summary w]
+puts $report "$stage, $mode, $corner corner, clock $clock, late arrivals with the mode's derates (ps)"
+puts $report ""
+if {$clock ne "scan_clk"} {
+  set flops {}
+  foreach iterm $flop_pins {
+    lappend flops [arrival $iterm $clock]
+  }
+  set flops [lsort -real $flops]
+  set flop_mean [mean $flops]
+  set macros {}
+  foreach iterm $macro_pins {
+    lappend macros [arrival $iterm $clock]
+  }
+  set macros [lsort -real $macros]
+  set sinks [lsort -real [concat $flops $macros]]
+  puts $report [format "%-26s %8s" "flop clock pins" [llength $flops]]
+  puts $report [format "%-26s %8s" "macro clock pins" [llength $macros]]
+  puts $report [format "%-26s %8s" "flop arrival min" [ps [lindex $flops 0]]]
+  puts $report [format "%-26s %8s" "flop arrival mean" [ps $flop_mean]]
+  puts $report [format "%-26s %8s" "flop arrival max" [ps [lindex $flops end]]]
+  puts $report [format "%-26s %8s" "macro arrival min" [ps [lindex $macros 0]]]
+  puts $report [format "%-26s %8s" "macro arrival max" [ps [lindex $macros end]]]
+  puts $report [format "%-26s %8s" "insertion" [ps [lindex $sinks end]]]
+  puts $report [format "%-26s %8s" "skew over every sink" [ps [expr {[lindex $sinks end] - [lindex $sinks 0]}]]]
+  puts $report [format "%-26s %8s" "flop spread" [ps [expr {[lindex $flops end] - [lindex $flops 0]}]]]
+  puts $report [format "%-26s %8s" "macro lead min" [ps [expr {$flop_mean - [lindex $macros end]}]]]
+  puts $report [format "%-26s %8s" "macro lead max" [ps [expr {$flop_mean - [lindex $macros 0]}]]]
+  puts $report ""
+  puts $report "lead of each macro clock pin over the flop mean"
+  foreach iterm $macro_pins {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    puts $report [format "  %-58s %7s" $name [ps [expr {$flop_mean - [arrival $iterm $clock]}]]]
+  }
+  puts $report ""
+}
+close $report
+
+report_tns -max -digits 1 >> $summary
+report_wns -max -digits 1 >> $summary
+report_tns -min -digits 1 >> $summary
+report_wns -min -digits 1 >> $summary
+report_worst_slack -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $summary
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $summary
+check_setup -verbose > $report_dir/clocks_${stage}_${mode}_$corner.check_setup.txt
+puts [exec cat $summary]

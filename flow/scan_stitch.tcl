@@ -1,0 +1,216 @@
+# Scan chains stitched by location on the placed design
+source flow/load.tcl
+load_checkpoint detail_place
+
+set block [ord::get_db_block]
+set core_chains 15
+set band_height 4.32
+
+# Flops on each clock tree
+# Walk from each tree's root through buffers, inverters and clock gates to
+# the flops' clock pins.
+proc tree_flops {root} {
+  set block [ord::get_db_block]
+  set flops {}
+  set pending [list [[[$block findInst $root] findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          error "[$inst getName] takes the clock at [[$iterm getMTerm] getName]"
+        }
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+set core_flops [tree_flops u_clock_switch.u_root]
+set cfg_flops [tree_flops u_cfg_port.u_root]
+
+set scan_flops 0
+set seen {}
+foreach inst [concat $core_flops $cfg_flops] {
+  dict incr seen [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $seen [$inst getName]] || [dict get $seen [$inst getName]] != 1} {
+      error "scan flop [$inst getName] is not on exactly one of the two trees"
+    }
+  }
+}
+
+# Location order
+# Flops are taken in horizontal bands, west to east in one band and east to
+# west in the next, so that consecutive flops lie close together.
+proc location_order {flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {round($::band_height * $dbu)}]
+  set keys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keys [list $row $along $inst]
+  }
+  set ordered {}
+  foreach key [lsort -integer -index 1 [lsort -integer -index 0 $keys]] {
+    lappend ordered [lindex $key 2]
+  }
+  return $ordered
+}
+
+# A chain must not end on a synchroniser's first stage, because scan_out
+# would then load the flop that resolves metastability.
+proc first_stage {inst} {
+  return [regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} [string map {\\ {}} [$inst getName]]]
+}
+
+# Core chains split the ordered flops into nearly equal runs
+set ordered [location_order $core_flops]
+set count [llength $ordered]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
+  lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+lappend chains [location_order $cfg_flops]
+
+set moved 0
+set checked {}
+foreach members $chains {
+  set last [expr {[llength $members] - 1}]
+  set index $last
+  while {$index >= 0 && [first_stage [lindex $members $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "a chain holds only synchroniser first stages"
+  }
+  if {$index != $last} {
+    set tail [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $tail
+    incr moved
+  }
+  lappend checked $members
+}
+set chains $checked
+
+# Port ties
+# The RTL ties every scan_out low, so the tie cell on each port goes before
+# the port takes the end of its chain.
+proc port_bterm {name index} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string map {\\ {}} [$bterm getName]] eq "$name\[$index\]"} {
+      return $bterm
+    }
+  }
+  error "no port $name\[$index\]"
+}
+set removed_ties 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set bterm [port_bterm scan_out $chain]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match TIELO* [[$inst getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [$inst getName], not a tie cell"
+      }
+      odb::dbInst_destroy $inst
+      incr removed_ties
+    }
+    $bterm disconnect
+    odb::dbNet_destroy $net
+  }
+}
+
+# Stitch
+# SDFH has only QN, so every flop inverts the shifted data and each chain
+# carries its pattern inverted at alternate positions.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  set source [[port_bterm scan_in $chain] getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block scan_in_$chain]
+    [port_bterm scan_in $chain] connect $source
+  }
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $source
+    set qn [$inst findITerm QN]
+    set source [$qn getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block scan_chain_[$inst getId]]
+      $qn connect $source
+    }
+  }
+  [port_bterm scan_out $chain] connect $source
+}
+set tie_net [$block findNet scan_input_low]
+foreach iterm [$tie_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    error "[[$iterm getInst] getName]/SI is still tied low"
+  }
+  odb::dbInst_destroy [$iterm getInst]
+}
+odb::dbNet_destroy $tie_net
+
+# Checks
+set stitched 0
+foreach members $chains {
+  incr stitched [llength $members]
+}
+if {$stitched != $scan_flops} {
+  error "$stitched flops stitched of $scan_flops scan flops"
+}
+set core_lengths {}
+foreach members [lrange $chains 0 end-1] {
+  lappend core_lengths [llength $members]
+}
+set core_lengths [lsort -integer $core_lengths]
+if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 1} {
+  error "core chains are not balanced: $core_lengths"
+}
+foreach members $chains {
+  if {[first_stage [lindex $members end]]} {
+    error "a chain ends on [[lindex $members end] getName]"
+  }
+}
+estimate_parasitics -placement
+check_placement -verbose
+require_constrained
+
+file mkdir $report_dir
+set report [open $report_dir/scan_stitch.txt w]
+puts $report "scan chains: [llength $chains], $stitched flops, chains invert at every flop (SDFH has only QN)"
+puts $report "tie cells removed from scan_out: $removed_ties, chains reordered to avoid a synchroniser at the end: $moved"
+puts $report ""
+puts $report [format "%-6s %-6s %7s  %-48s %s" chain tree flops first last]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  puts $report [format "%-6d %-6s %7d  %-48s %s" $chain [expr {$chain < $core_chains ? "core" : "cfg"}] [llength $members] \
+    [string map {\\ {}} [[lindex $members 0] getName]] [string map {\\ {}} [[lindex $members end] getName]]]
+}
+close $report
+puts [exec cat $report_dir/scan_stitch.txt]
+
+save_checkpoint scan_stitch
