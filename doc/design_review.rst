@@ -72,7 +72,8 @@ First review
      - Three ICGs into one OR3 at the tree root, SLVT clock cells, budget
        20 + 20 + 40 + 15 + 225 ps, clock-tree trial at the first placement.
      - clock-tree trial on the placed database (``make flow-cts-trial``),
-       run record "Run 03: first placement and clock-tree trial"
+       run records "Run 03: first placement and clock-tree trial" and
+       "Run 04: scan stitching, clock tree and global routing"
    * - R7
      - Macros clocked 50 ps early with a 50 ps skew target left 0 to -4 ps of
        hold at macro inputs driven by fast flops at FF.

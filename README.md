@@ -12,8 +12,9 @@ block is one flat level, `seille_hfb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Placed database at TAPS = 4: macros grey, cells blue, clock gates orange, clock switch red](doc/images/placed.png)
 
-The design is not signed off. It has been taken through detailed placement;
-the clock tree, routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. CI takes it through global placement, and a
+first trial of scan stitching, the clock tree and global routing has run
+(run 04); detailed routing, GDS and the whole sign-off run are still to come.
 Figures below come from commit 37e6486 unless the run says otherwise.
 
 ## Targets and results
@@ -61,8 +62,13 @@ Open:
   signal at one slice, and calibration drives designed taps away (run 02).
   No fix exists within the requirements as written; this needs the
   customer's decision.
-- Clock tree (insertion delay and macro lead miss the plan in the trial),
-  scan stitching, routing, GDS, IR drop and the whole sign-off run.
+- Clock tree, routing, GDS, IR drop and the whole sign-off run. A first
+  trial of the later stages (run 04, outside CI) stitched 16 balanced chains,
+  built the tree at 358 ps of insertion and 67 ps of skew at SS (limit 350
+  and 80) with 9 of 18 macros in the lead window, and routed globally with no
+  overflow. The mode constraints do not yet bound the scan ports, which that
+  run shows failing by about 3 ns once the chains are stitched, and the scan
+  shift mode leaves its shift paths unconstrained in OpenSTA.
 - The rate-switch simulation on the routed netlist with extracted delays, the
   four-state Icarus run of the whole top, the scan shift simulation and the
   SLVT and utilization scripts for `make signoff`.
