@@ -5,11 +5,11 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model-check signoff clean
+.PHONY: ci bench mutants early model-check signoff clean flow-check-final flow-check-scan-final
 
-# Function checks on the RTL and the bench
+# Function checks on the RTL and the bench, with line and branch coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
@@ -26,8 +26,52 @@ early: flow-global-place
 ci: model-check bench mutants flow-ci early
 	@echo "ci: 5 passed, 0 failed"
 
-signoff: flow-place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Own checks on the final layout, each with the bad inputs that it must refuse
+OWN_CHECKS := flow-check-final flow-cases flow-check-scan-final flow-scan-cases flow-check-clocks flow-clock-cases \
+              sim-four-state sim-four-state-cases sim-scan-shift sim-scan-shift-cases sim-rate-switch sim-rate-switch-cases
+
+flow-check-final: flow-final
+	FLOW_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+flow-check-scan-final: flow-final
+	FLOW_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/check_scan_chains.tcl
+
+# Full rebuild to GDS, then the sign-off command and every own check. Each
+# step runs even after another fails, so that one run lists every miss.
+signoff:
+	@$(MAKE) --no-print-directory flow-gds flow-place
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 clean: flow-clean
 	rm -rf build/signoff
+
+# Own simulations: four-state RTL run, scan shift through every chain, rate switch on the routed netlist
+.PHONY: sim-four-state sim-four-state-cases sim-scan-shift sim-scan-shift-cases sim-rate-switch sim-rate-switch-cases
+
+sim-four-state:
+	scripts/sim/four_state.sh
+
+sim-four-state-cases:
+	scripts/sim/expect_fail.sh sim_four_state_ack_reset 'cfg_ack was unknown' \
+	  scripts/sim/four_state.sh --edit rtl/hfb_cfg_port.sv tests/cases/sim_four_state_ack_reset.sed
+	scripts/sim/expect_fail.sh sim_four_state_stream_reset 'was unknown in' \
+	  scripts/sim/four_state.sh --edit rtl/hfb_core_regs.sv tests/cases/sim_four_state_stream_reset.sed
+
+sim-scan-shift: flow-final
+	scripts/sim/scan_shift.sh $(FLOW_BUILD)/final.odb
+
+sim-scan-shift-cases: flow-scan-stitch
+	scripts/sim/expect_fail.sh sim_scan_shift_swapped_si 'scan_out\[2\] carries scan_in\[9\]' \
+	  env SIM_DB_EDIT=tests/cases/sim_scan_shift_swapped_si.tcl scripts/sim/scan_shift.sh $(FLOW_BUILD)/scan_stitch.odb
+
+sim-rate-switch: flow-final
+	python3 scripts/rate_switch/check.py $(FLOW_BUILD)/final.odb
+
+sim-rate-switch-cases: flow-final
+	scripts/rate_switch/cases.sh $(FLOW_BUILD)/final.odb

@@ -32,3 +32,11 @@ set_max_delay -ignore_clock_latency 20000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 source $constraint_dir/crossings.sdc
+
+# Scan port in a functional mode
+# scan_en is held low, so SI is never selected and neither scan_in nor a
+# chain end carries a live value. They keep one scan_clk period as a bound
+# so that check_setup still sees them, and their hold checks are cut.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_a clk_b cfg_clk}] -to [get_ports scan_out*]

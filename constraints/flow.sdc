@@ -60,3 +60,10 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
 # flops (the mode constraints fix it by case analysis), so its paths into
 # those domains get the scan_clk period after its 4 ns budget.
 set_max_delay -ignore_clock_latency 14000 -from $scan_control -to [get_clocks {clk_a clk_b cfg_clk}]
+
+# Scan chain ends
+# A chain's first SI and its last flop see the PLL clocks and cfg_clk only
+# while scan_en is low, when SI is not selected and scan_out is not read, so
+# those paths get one scan_clk period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to [get_clocks {clk_a clk_b cfg_clk}]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_a clk_b cfg_clk}] -to [get_ports scan_out*]

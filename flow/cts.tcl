@@ -116,7 +116,7 @@ proc flop_mean {} {
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -137,7 +137,7 @@ proc pin_centre {pins} {
 
 set root_inst [$block findInst u_clock_switch.u_root]
 lassign [$root_inst getLocation] root_x root_y
-set macro_root [clock_buffer macro_clock_root BUFx12_ASAP7_75t_SL $core_net $root_x [expr {$root_y + 2 * [[$root_inst getMaster] getHeight]}]]
+set macro_root [clock_buffer macro_clock_root BUFx24_ASAP7_75t_SL $core_net $root_x [expr {$root_y + 2 * [[$root_inst getMaster] getHeight]}]]
 set macro_root_net [[$macro_root findITerm Y] getNet]
 
 set groups {}
@@ -171,11 +171,11 @@ dict for {group members} $groups {
   foreach inst $members {
     lappend pins {*}[dict get $macro_pins $inst]
   }
-  set group_inst [clock_buffer macro_clock_$group BUFx12_ASAP7_75t_SL $macro_root_net {*}[pin_centre $pins]]
+  set group_inst [clock_buffer macro_clock_$group BUFx16f_ASAP7_75t_SL $macro_root_net {*}[pin_centre $pins]]
   foreach inst $members {
     set name macro_clock_[string map {. _ [ {} ] {} \\ {}} [$inst getName]]
-    set leaf_inst [clock_buffer $name BUFx6f_ASAP7_75t_SL [[$group_inst findITerm Y] getNet] \
-      {*}[beside_pins $inst [dict get $macro_pins $inst] BUFx6f_ASAP7_75t_SL]]
+    set leaf_inst [clock_buffer $name BUFx12_ASAP7_75t_SL [[$group_inst findITerm Y] getNet] \
+      {*}[beside_pins $inst [dict get $macro_pins $inst] BUFx12_ASAP7_75t_SL]]
     foreach iterm [dict get $macro_pins $inst] {
       $iterm connect [[$leaf_inst findITerm Y] getNet]
     }
@@ -189,8 +189,9 @@ refresh_timing
 # corner, one step a round. Every macro has its own leaf buffer, so a step
 # moves one macro: an early macro gets a delay buffer in front of its leaf
 # buffer when it is far out, or a weaker leaf buffer when it is close. A late
-# one loses its delay buffer, or when it has none its leaf buffer moves up the
-# branch (group buffer, macro root, OR3 output), or gets stronger.
+# one loses its delay buffer, or gets a stronger leaf buffer. Leaves stay on
+# their group buffers, which act as repeaters: hung on the macro root
+# instead, they loaded it with 88 fF of long wire and a 274 ps slew.
 set lead_low 35e-12
 set lead_high 45e-12
 set coarse_step 20e-12
@@ -199,10 +200,11 @@ proc lead {inst target} {
 }
 
 set leaf_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-                BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+                BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set serial 0
 for {set round 0} {$round < 16} {incr round} {
   set target [flop_mean]
+  puts [format "round %d flop mean %.1f ps" $round [expr {1e12 * $target}]]
   set changed 0
   dict for {inst leaf_inst} $leaf {
     set lead [lead $inst $target]
@@ -229,13 +231,33 @@ for {set round 0} {$round < 16} {incr round} {
       odb::dbNet_destroy $delay_net
       $input connect $source
       set changed 1
-    } elseif {$lead < $lead_low - $coarse_step && [$input getNet] ne $core_net} {
-      set next [expr {[$input getNet] eq $macro_root_net ? $core_net : $macro_root_net}]
-      $input disconnect
-      $input connect $next
-      set changed 1
     } elseif {$lead < $lead_low && $size < [llength $leaf_sizes] - 1} {
       $leaf_inst swapMaster [$db findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+      set changed 1
+    }
+  }
+
+  # A group whose macros are all late with their leaves at full size gets a
+  # root buffer of its own beside the OR3, once, so that its long wire no
+  # longer shares the macro root.
+  dict for {group members} $groups {
+    set group_inst [$block findInst macro_clock_$group]
+    set group_input [$group_inst findITerm A]
+    if {[$group_input getNet] ne $macro_root_net} {
+      continue
+    }
+    set stuck 1
+    foreach inst $members {
+      set leaf_inst [dict get $leaf $inst]
+      if {[lead $inst $target] >= $lead_low || [[$leaf_inst getMaster] getName] ne [lindex $leaf_sizes end]} {
+        set stuck 0
+      }
+    }
+    if {$stuck} {
+      set own_root [clock_buffer macro_clock_root_$group BUFx24_ASAP7_75t_SL $core_net {*}[$macro_root getLocation]]
+      $group_input disconnect
+      $group_input connect [[$own_root findITerm Y] getNet]
+      puts "round $round: group $group gets its own root buffer"
       set changed 1
     }
   }

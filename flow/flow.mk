@@ -18,7 +18,8 @@ FLOW_SDC := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 .PHONY: flow-synth flow-floorplan flow-macro-place flow-pdn flow-tapcell flow-scan-swap \
         flow-global-place flow-detail-place flow-reports flow-cts-trial flow-check flow-check-global flow-cases flow-ci flow-place flow-clean \
-        flow-scan-stitch flow-check-scan flow-scan-cases flow-cts flow-cts-reports flow-global-route flow-detail-route
+        flow-scan-stitch flow-check-scan flow-scan-cases flow-cts flow-cts-reports flow-global-route flow-detail-route \
+        flow-final flow-gds flow-check-clocks flow-clock-cases
 
 flow-synth:
 	@$(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v $(FLOW_RTL) flow/synth.tcl flow/settings.tcl flow/stage.sh \
@@ -89,6 +90,14 @@ flow-cases: flow-global-place
 	  echo "flow-cases: M8 settings passed the floorplan check"; exit 1; fi
 	@grep -q '^FAIL settings:routing_layers' $(FLOW_BUILD)/logs/case_m8_settings.log
 	@echo "flow-cases: tests/cases/floorplan_m8_settings.tcl refused"
+	@for case in slvt_swap:slvt_share sparse:utilization; do \
+	  edit=tests/cases/floorplan_$${case%:*}.tcl; item=$${case#*:}; \
+	  if FLOW_DB=$(FLOW_BUILD)/global_place.odb FLOW_DB_EDIT=$$edit $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	      > $(FLOW_BUILD)/logs/case_$${case%:*}.log 2>&1; then \
+	    echo "flow-cases: $$edit passed the floorplan check"; exit 1; fi; \
+	  grep -q "^FAIL $$item " $(FLOW_BUILD)/logs/case_$${case%:*}.log || { echo "flow-cases: $$edit failed for another reason"; exit 1; }; \
+	  echo "flow-cases: $$edit refused"; \
+	done
 
 flow-place: flow-reports flow-check
 
@@ -134,5 +143,37 @@ flow-detail-route: flow-global-route
 	@$(FLOW_STAGE) detail_route $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/detail_route.tcl
 
+flow-final: flow-detail-route
+	@$(FLOW_STAGE) final $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/detail_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- $(FLOW_OPENROAD) flow/final.tcl
+
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+flow-gds: flow-final
+	@$(FLOW_STAGE) gds $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def flow/gds.py flow/stage.sh \
+	  -- $(FLOW_PYTHON) flow/gds.py
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Clock-tree targets on the routed database, every functional mode and corner
+FLOW_TREE_VIEWS := full_span:slow full_span:fast alt_rate:slow alt_rate:fast
+
+flow-check-clocks: flow-final
+	@failed=0; for view in $(FLOW_TREE_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(FLOW_BUILD)/logs/check_clocks_$${mode}_$$corner.log; \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE_DB=final FLOW_CLOCK_LIMITS=1 \
+	    $(FLOW_OPENROAD) flow/report_clocks.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) ' $$log || { echo "flow-check-clocks: $$log has no verdict"; failed=1; }; \
+	done; \
+	if [ $$failed = 1 ]; then echo "flow-check-clocks: FAIL"; exit 1; fi; echo "flow-check-clocks: PASS"
+
+# Bad input that the tree check must refuse
+flow-clock-cases: flow-final
+	@if FLOW_MODE=full_span FLOW_CORNER=slow FLOW_STAGE_DB=final FLOW_CLOCK_LIMITS=1 \
+	    FLOW_DB_EDIT=tests/cases/clock_tree_late_flop.tcl $(FLOW_OPENROAD) flow/report_clocks.tcl \
+	    > $(FLOW_BUILD)/logs/case_clock_tree_late_flop.log 2>&1; then \
+	  echo "flow-clock-cases: tests/cases/clock_tree_late_flop.tcl passed the tree check"; exit 1; fi
+	@grep -q '^FAIL full_span slow skew' $(FLOW_BUILD)/logs/case_clock_tree_late_flop.log \
+	  || { echo "flow-clock-cases: tests/cases/clock_tree_late_flop.tcl failed for another reason"; exit 1; }
+	@echo "flow-clock-cases: tests/cases/clock_tree_late_flop.tcl refused"

@@ -1,24 +1,67 @@
-# Global routing on M2 to M7, clock nets on M5 and M6
+# Global routing on M2 to M7, clock nets on M5 and M6, then repair at SS and FF
 source flow/load.tcl
+
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [kit_libs FF] $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-load_checkpoint cts
+read_constraints constraints/flow.sdc
+source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt -allow_congestion -verbose
-
 estimate_parasitics -global_routing
-set summary $report_dir/global_route_timing.txt
-report_tns -max -digits 1 > $summary
-report_wns -max -digits 1 >> $summary
-report_tns -min -digits 1 >> $summary
-report_wns -min -digits 1 >> $summary
-report_worst_slack -max -digits 1 >> $summary
-report_worst_slack -min -digits 1 >> $summary
-report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $summary
-puts [exec cat $summary]
+
+proc write_summary {file} {
+  report_tns -max -digits 1 > $file
+  report_wns -max -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_wns -min -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $file
+  puts [exec cat $file]
+}
+write_summary $report_dir/global_route_timing_before_repair.txt
+
+# Repair with routed parasitics
+# Each repair moves cells, so the moved nets are routed again before the
+# next reading.
+set hold_margin_ps 5
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+# The kit's LEF carries no antenna rules, so this finds nothing to repair
+# and is kept for a kit that does.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/antenna_global_route.txt
+
+global_connect
+check_placement -verbose
+require_supplies
+require_constrained
+write_summary $report_dir/global_route_timing.txt
 
 save_checkpoint global_route

@@ -16,7 +16,20 @@ read_constraints constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database is extracted with the kit's rules, which hold one RC
+# corner, so both library corners see the same wires. Earlier databases are
+# estimated from placement.
+if {[info exists ::env(FLOW_DB_EDIT)]} {
+  source $::env(FLOW_DB_EDIT)
+}
+if {$stage in {detail_route final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules \
+    -corner_cnt 1 -max_res 50 -coupling_threshold 0.1 -cc_model 12 -context_depth 5
+} else {
+  estimate_parasitics -placement
+}
 
 # Late arrival of the clock's rising edge at an odb pin
 proc arrival {iterm clock} {
@@ -125,3 +138,31 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $sum
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $summary
 check_setup -verbose > $report_dir/clocks_${stage}_${mode}_$corner.check_setup.txt
 puts [exec cat $summary]
+
+# Targets
+# With FLOW_CLOCK_LIMITS set the session fails on any tree target missed.
+# The macro lead is a target at the slow corner only.
+if {[info exists ::env(FLOW_CLOCK_LIMITS)] && $clock ne "scan_clk"} {
+  set failures 0
+  proc verdict {item ok value limit} {
+    puts [format "%-4s %-30s %8s ps  limit %s" [expr {$ok ? "PASS" : "FAIL"}] "$::mode $::corner $item" $value $limit]
+    if {!$ok} {
+      incr ::failures
+    }
+  }
+  set insertion [lindex $sinks end]
+  set skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
+  verdict insertion [expr {$insertion <= 350e-12}] [ps $insertion] "350 ps"
+  verdict skew [expr {$skew <= 80e-12}] [ps $skew] "80 ps"
+  if {$corner eq "slow"} {
+    set lead_min [expr {$flop_mean - [lindex $macros end]}]
+    set lead_max [expr {$flop_mean - [lindex $macros 0]}]
+    verdict "macro lead min" [expr {$lead_min >= 35e-12}] [ps $lead_min] "35 ps"
+    verdict "macro lead max" [expr {$lead_max <= 45e-12}] [ps $lead_max] "45 ps"
+  }
+  if {$failures} {
+    puts "report_clocks: $failures tree targets missed"
+    exit 1
+  }
+  puts "report_clocks: every tree target met"
+}

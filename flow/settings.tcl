@@ -7,7 +7,7 @@ if {[info exists ::env(FLOW_BUILD)]} {
 }
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set thread_count 4
+set thread_count 8
 
 # Libraries
 set vt_tags {L R SL}

@@ -71,6 +71,16 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 
      - 29,399
+   * - 05 first routed database and full sign-off
+     - this record's commit
+     - GDS, signoff run
+     - -25.9
+     - -45.6
+     - -36.6 (scan shift), -2.7 (FF)
+     - 0
+     - 0
+     - 29,399
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
-run --record``); no whole sign-off run has been made yet.
+run --record``). Run 05 made the first whole sign-off run, and nothing is
+recorded yet because it failed.

@@ -1,5 +1,5 @@
 # Floorplan and scan targets on a placed database and the flow settings
-# FLOW_DB=db.odb|db.def [FLOW_SETTINGS=file.tcl] [FLOW_DEF_UPDATE=moves.def] openroad -exit scripts/check_floorplan.tcl
+# FLOW_DB=db.odb|db.def [FLOW_SETTINGS=file.tcl] [FLOW_DEF_UPDATE=moves.def] [FLOW_DB_EDIT=edit.tcl] openroad -exit scripts/check_floorplan.tcl
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 } else {
@@ -12,6 +12,7 @@ set required_utilization 0.56
 set required_aspect 1.25
 set aspect_tolerance 0.01
 set required_max_layer M7
+set max_slvt_share 0.28
 set allowed_orientations {R0 MY}
 set pin_sides {
   band*         west
@@ -49,6 +50,9 @@ if {[info exists ::env(FLOW_DEF_UPDATE)]} {
   }
   read_def -incremental $::env(FLOW_DEF_UPDATE)
 }
+if {[info exists ::env(FLOW_DB_EDIT)]} {
+  source $::env(FLOW_DB_EDIT)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -66,18 +70,26 @@ verdict settings:halo [expr {$macro_halo >= 1.0}] "macro halo $macro_halo um"
 
 # Utilization and aspect
 # Utilization counts every placed cell, taps included, and the macros over
-# the core, as sign-off counts it.
+# the core, as sign-off counts it. Fill cells are left out.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      incr logic_cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+      }
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -85,6 +97,9 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization >= $required_utilization - $utilization_tolerance && $utilization <= $required_utilization + $utilization_tolerance}] \
   [format "%.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f%% +- %.0f" \
      [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $required_utilization}] [expr {100 * $utilization_tolerance}]]
+set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $max_slvt_share}] \
+  [format "%d of %d placed cells SLVT (%.2f%%), allowed %.0f%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 verdict aspect [expr {abs($aspect - $required_aspect) <= $aspect_tolerance}] \
   [format "core %.3f x %.3f um, height over width %.4f" [um [$core dx]] [um [$core dy]] $aspect]

@@ -1,0 +1,76 @@
+# Rate-switch simulation
+
+This check simulates the clock switch on the routed netlist with the delays
+that STA computes from the layout, at SS and FF, switching from `clk_a` to
+`clk_b` and back. It measures every high and low phase at the OR3 output
+(`u_clock_switch.u_root/Y`) and the time from the rate register's new value to
+the first edge of the new clock at a sample of flops. The limits are those of
+the Seille-HFB requirements (Targets): no phase under 450 ps, and the new clock
+within 8 cycles of `clk_b`.
+
+    scripts/rate_switch/check.py [DATABASE]     default build/flow/final.odb
+    scripts/rate_switch/cases.sh [DATABASE]     the bad inputs must all fail
+
+The check prints a table and writes it to `build/rate_switch/run/report.txt`.
+Its last line is `RATE_SWITCH PASS` or `RATE_SWITCH FAIL`, and it exits non-zero
+on a failure or on anything it cannot run or read.
+
+## How it works
+
+`extract.tcl` opens the database once per corner in OpenROAD. A detailed-routed
+database is extracted with the kit's RC rules (`extract_parasitics`). A database
+with global routes only gets `estimate_parasitics -global_routing`, which is an
+estimate, and the report says which one was used. Each session writes an SDF
+without derates, the netlist, and the STA arrival of both PLL clocks at every
+flop of the core tree. The results are kept in `build/rate_switch/extract/` and
+reused while the database and the scripts are unchanged.
+
+`cone.py` cuts the netlist to the cone of the switch: its flops, gates, OR3 and
+select logic, the rate register with its `cfg_clk` tree, and the core tree
+from the OR3 down to the sampled flops. It keeps the real routed cells and
+applies their SDF delays as per-instance delay models (`cells.v`). The kit's
+own Verilog models are RVT only and their specify blocks are conditional, so
+they are not used. The sample holds the earliest and latest flops of each
+clock and an even spread between them by arrival, about ten flops.
+
+The bench (`bench.sv`) drives the cut inputs:
+
+| Input | Drive |
+|---|---|
+| `clk_a`, `clk_b` | 1.0 ns and 1.25 ns, 50% duty, `clk_b` offset by 0, 200, 450, 700 and 1000 ps |
+| `cfg_clk` | 20 ns, with its low phase stretched by 263 ps before each request |
+| `scan_clk` | 10 ns, running, so that a leak through its gate shows |
+| `scan_mode` | low |
+| rate register D | toggled half a `cfg_clk` period before the loading edge |
+| scan inputs of the rate register | low |
+| enables of the core tree's own clock gates | high |
+
+Each run makes 20 requests, alternately to `clk_b` and back, and the stretched
+`cfg_clk` phase moves each request to a new phase against both PLL clocks.
+
+The cone is checked in four ways. Every flop and clock gate checks the SDF
+setup and hold windows of its data input and goes unknown when one is hit,
+except the two synchroniser flops, which keep the old value (the slower way
+they can resolve) and are counted. Any unknown value after the first three
+`cfg_clk` periods fails. Every gated pulse and every root phase must be a
+whole phase, and the old clock must never pulse once the new one has started.
+Finally the simulated insertion delay of every sampled flop is compared with
+the STA arrival, which must agree within 1 ps, so that a fault in the delay
+models cannot pass unseen.
+
+## Bad inputs
+
+| Case | Edit | Expected fault |
+|---|---|---|
+| `tests/cases/rate_switch_late_enable.json` | SDF: the enable of the `clk_a` gate arrives 3 ns late | `clk_a` still pulses after `clk_b` started, low phases of about 170 ps |
+| `tests/cases/rate_switch_tight_phase.json` | phase limit raised to 480 ps | low phase of 474.6 ps at SS |
+
+## Not modelled
+
+The PLL clocks are ideal at the ports, with no jitter and no duty-cycle error,
+and the port drivers' own rise and fall delays are not in the SDF. Crosstalk is
+not included. The SDF is read at its late values and without OCV; the report
+gives an estimate of the shortest phase with 5% OCV on the switch path, which
+is not judged. Metastability is modelled only as a late resolution, not as
+resolution time. Scan entry and the register port's sequencer steps (hold,
+status synchronisers, acknowledge) are outside the cone.
