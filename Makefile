@@ -20,8 +20,10 @@ model-check:
 	python3 model/check_pkg.py
 
 # Constraints and taps on the placed database
-early: flow-global-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+# The database is taken after scan stitching, because the functional modes'
+# exceptions on the scan ports match no path before the chains exist.
+early: flow-scan-stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: model-check bench mutants flow-ci early
 	@echo "ci: 5 passed, 0 failed"

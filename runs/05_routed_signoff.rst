@@ -147,6 +147,12 @@ at SS and passes at FF.
      - 75.4
      -
 
+The rate-switch simulation (scripts/rate_switch/check.py) cuts an 89-cell
+cone of routed cells with SDF delays from the extracted database. It passed
+at SS and FF, both ways, at five phase offsets. The shortest phase at the
+OR3 output was 474.1 ps (limit 450), and the new clock reached the sampled
+flops within 5.00 cycles of clk_b (limit 8). Both bad inputs were refused.
+
 Because the estimate and the extraction differ this much, the second tree's
 lead loop should run on global-route parasitics, or its lead should be
 checked again after routing.
@@ -169,7 +175,7 @@ Lines from the sign-off log::
 Not done
 --------
 
-The second tree was not routed in detail. The rate-switch simulation on
-extracted delays was not run from make signoff.
+The second tree was not routed in detail. The own checks were run one by
+one on this database, not yet by one make signoff.
 The bus-port fix, crossing entries, port buffers and slew repair on the
 chains were not made.

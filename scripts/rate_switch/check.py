@@ -12,6 +12,7 @@ import subprocess
 import sys
 import time
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cone  # noqa: E402
 
@@ -145,44 +146,37 @@ def apply_case(case, netlist_text, sdf_texts):
 def spef_clashes(path, instance_names, cone_nets):
     names = {}
     nets = set()
+    couplings = []
     section = None
     current = None
-    lost = {}
     capacitors = False
-    clashing = set()
     with open(path) as file:
         for line in file:
             if line.startswith("*NAME_MAP"):
                 section = "map"
-                continue
-            if line.startswith("*D_NET"):
-                if not clashing and not nets:
-                    clashing = {index for index, name in names.items() if name in instance_names}
-                words = line.split()
-                current = words[1][1:]
+            elif line.startswith("*PORTS"):
+                section = None
+            elif line.startswith("*D_NET"):
+                current = line.split()[1][1:]
                 nets.add(current)
                 section = "net"
-                continue
-            if section == "map" and line.startswith("*") and not line.startswith("*PORTS"):
+            elif section == "map":
                 words = line.split()
-                if len(words) == 2:
+                if len(words) == 2 and words[0].startswith("*"):
                     names[words[0][1:]] = words[1].replace("\\", "")
-                continue
-            if section == "map" and line.startswith("*PORTS"):
-                section = None
-                continue
-            if section == "net" and line.startswith(("*CAP", "*RES", "*CONN", "*END")):
+            elif section == "net" and line.startswith(("*CAP", "*RES", "*CONN", "*END")):
                 capacitors = line.startswith("*CAP")
-                continue
-            if section == "net" and capacitors and names.get(current) in cone_nets:
+            elif section == "net" and capacitors and names.get(current) in cone_nets:
                 words = line.split()
                 if len(words) == 4 and words[0].isdigit():
-                    other = words[2].lstrip("*").split(":")[0]
-                    if other in clashing:
-                        lost[current] = lost.get(current, 0.0) + float(words[3])
-    clashing_nets = {names[index] for index in clashing if index in nets}
-    inside = sorted(clashing_nets & cone_nets)
-    return clashing_nets, inside, lost
+                    couplings.append((names[current], words[2].lstrip("*").split(":")[0], float(words[3])))
+    clashing = {index for index in nets if names.get(index) in instance_names}
+    lost = {}
+    for net, other, value in couplings:
+        if other in clashing:
+            lost[net] = lost.get(net, 0.0) + value
+    clashing_nets = {names[index] for index in clashing}
+    return clashing_nets, sorted(clashing_nets & cone_nets), lost
 
 
 # Analysis of one run
@@ -426,10 +420,12 @@ def main():
             clashing, inside, lost = spef_clashes(spef, instance_names, cone_nets)
             if inside:
                 raise CheckError(f"read_spef drops nodes of cone nets {inside[:3]}, which share a name with an instance")
-            clash_note = (f"{len(clashing)} nets share a name with an instance, so read_spef drops their "
-                          f"inner nodes (STA-1652); none is in the cone, whose nets lose "
-                          f"{sum(lost.values()) * 1000:.2f} fF of coupling to them in all, "
-                          f"at most {max(lost.values(), default=0.0) * 1000:.2f} fF on one net")
+            clash_note = "no net shares its name with an instance, so read_spef keeps every node"
+            if clashing:
+                clash_note = (f"{len(clashing)} nets share a name with an instance, so read_spef drops their "
+                              f"inner nodes (STA-1652); none is in the cone, whose nets lose "
+                              f"{sum(lost.values()) * 1000:.2f} fF of coupling to them in all, "
+                              f"at most {max(lost.values(), default=0.0) * 1000:.2f} fF on one net")
 
         models = {}
         runs = {}

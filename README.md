@@ -40,7 +40,7 @@ um (30,908 um2) around a core of 153.36 x 191.70 um (29,399 um2).
 | SLVT share of placed cells | at most 28% | 3.67% (2,109 of 57,407) | run 05 |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | run 05 |
 | Static IR drop per rail | at most 3% | not run (power waits on the netlist's bus ports) | open |
-| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | script written, not yet run from `make signoff` | open |
+| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | shortest phase 474.1 ps at SS, new clock within 5.00 `clk_b` cycles, both ways, 5 phase offsets, SS and FF | `scripts/rate_switch/check.py`, run 05 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 96.6% of branches | signoff, run 05 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (2 survivors listed below) | signoff, run 05 |
 
@@ -66,7 +66,9 @@ Closed:
   floorplan and scan targets with utilization and SLVT share
   (`scripts/check_floorplan.tcl`), chain trace (`scripts/check_scan_chains.tcl`),
   clock-tree targets (`flow/report_clocks.tcl` with `FLOW_CLOCK_LIMITS=1`),
-  the four-state Icarus run and the scan shift simulation (`scripts/sim/`).
+  the four-state Icarus run and the scan shift simulation (`scripts/sim/`),
+  and the rate-switch simulation on the routed netlist with extracted
+  delays (`scripts/rate_switch/`).
 
 Open (each sign-off miss is in `signoff/pending` with its figure):
 
@@ -81,9 +83,10 @@ Open (each sign-off miss is in `signoff/pending` with its figure):
   in detail.
 - Utilization after routing is 59.5%, half a point over the own check's
   band.
-- The rate-switch simulation on extracted delays (`scripts/rate_switch/`) is
-  written but has not yet passed from `make signoff`, and runs/signoff.csv
-  is not recorded.
+- runs/signoff.csv is not recorded. The specification promises no switch
+  phase under 500 ps, but the routed switch gives a 474.1 ps low phase at
+  SS (the OR3 falls about 24 ps slower than it rises). That still meets the
+  450 ps target, and the specification's sentence is to be reworded.
 - Review case S1: the specified correlator cannot tell images from the wanted
   signal at one slice, and calibration drives designed taps away (run 02).
   No fix exists within the requirements as written; this needs the

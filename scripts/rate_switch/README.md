@@ -18,9 +18,13 @@ on a failure or on anything it cannot run or read.
 ## How it works
 
 `extract.tcl` opens the database once per corner in OpenROAD. A detailed-routed
-database is extracted with the kit's RC rules (`extract_parasitics`). A database
-with global routes only gets `estimate_parasitics -global_routing`, which is an
-estimate, and the report says which one was used. Each session writes an SDF
+database is extracted with the kit's RC rules (`extract_parasitics`, one RC
+corner) and read back as SPEF. A database with global routes only gets
+`estimate_parasitics -global_routing`, which is an estimate, and the report
+says which one was used. Where a net shares its name with an instance,
+`read_spef` drops the net's inner nodes (warning STA-1652). The check fails if
+such a net lies in the cone and reports the coupling that the cone's nets lose
+to the others. Each session writes an SDF
 without derates, the netlist, and the STA arrival of both PLL clocks at every
 flop of the core tree. The results are kept in `build/rate_switch/extract/` and
 reused while the database and the scripts are unchanged.
@@ -62,8 +66,8 @@ models cannot pass unseen.
 
 | Case | Edit | Expected fault |
 |---|---|---|
-| `tests/cases/rate_switch_late_enable.json` | SDF: the enable of the `clk_a` gate arrives 3 ns late | `clk_a` still pulses after `clk_b` started, low phases of about 170 ps |
-| `tests/cases/rate_switch_tight_phase.json` | phase limit raised to 480 ps | low phase of 474.6 ps at SS |
+| `tests/cases/rate_switch_late_enable.json` | SDF: the enable of the `clk_a` gate arrives 3 ns late | `clk_a` still pulses after `clk_b` started, low phases down to 170 ps |
+| `tests/cases/rate_switch_tight_phase.json` | phase limit raised to 480 ps | low phase of 474.1 ps at SS |
 
 ## Not modelled
 
