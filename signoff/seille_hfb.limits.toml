@@ -113,3 +113,10 @@ max = 8
 figure = "latency_mode_difference_clocks"
 value = "bench_max_latency_clocks - bench_min_latency_clocks"
 max = 0
+
+# Outline at RTL freeze: the frozen design's routed cells (9,563 um2) and
+# macros (8,567 um2) at 56% utilization, core 1.25 times as tall as wide,
+# give a core of about 160.9 x 201.2 um inside a 2.16 um die margin
+[[goal]]
+figure = "die_area_um2"
+max = 33960
