@@ -28,6 +28,8 @@ module rate_switch_bench;
     wire rate_q;
     wire clock_pin_a;
     wire clock_pin_b;
+    wire enable_a;
+    wire enable_b;
     wire [SAMPLES-1:0] sample;
 
     rate_switch_cone cone (
@@ -45,6 +47,8 @@ module rate_switch_bench;
         .rate_q      (rate_q),
         .clock_pin_a (clock_pin_a),
         .clock_pin_b (clock_pin_b),
+        .enable_a    (enable_a),
+        .enable_b    (enable_b),
         .sample      (sample)
     );
 
@@ -130,6 +134,10 @@ module rate_switch_bench;
     always @(rate_q) $fdisplay(log, "E %0.3f rate_q %b", $realtime, rate_q);
     always @(clock_pin_a) $fdisplay(log, "E %0.3f clock_pin_a %b", $realtime, clock_pin_a);
     always @(clock_pin_b) $fdisplay(log, "E %0.3f clock_pin_b %b", $realtime, clock_pin_b);
+    always @(enable_a) $fdisplay(log, "E %0.3f enable_a %b", $realtime, enable_a);
+    always @(enable_b) $fdisplay(log, "E %0.3f enable_b %b", $realtime, enable_b);
+    always @(clk_a) $fdisplay(log, "E %0.3f clk_a %b", $realtime, clk_a);
+    always @(clk_b) $fdisplay(log, "E %0.3f clk_b %b", $realtime, clk_b);
 
     for (genvar index = 0; index < SAMPLES; index++) begin : g_sample
         always @(sample[index]) $fdisplay(log, "E %0.3f sample%0d %b", $realtime, index, sample[index]);

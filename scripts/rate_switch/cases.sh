@@ -3,13 +3,17 @@
 set -u
 cd "$(dirname "$0")/../.."
 database=${1:-build/flow/final.odb}
-mkdir -p build/rate_switch
+folder=${2:-build/rate_switch}
+shift $(( $# < 2 ? $# : 2 ))
+stem=$(basename "$database" .odb)
+mkdir -p "$folder"
 status=0
 for case in tests/cases/rate_switch_*.json; do
   name=$(basename "$case" .json)
   expect=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["expect"])' "$case") || exit 1
-  log=build/rate_switch/$name.log
-  if python3 scripts/rate_switch/check.py "$database" --case "$case" > "$log" 2>&1; then
+  log=$folder/$name.log
+  if python3 scripts/rate_switch/check.py "$database" --case "$case" --out "$folder/$name" \
+       --extract-dir "$folder/extract/$stem" "$@" > "$log" 2>&1; then
     echo "rate_switch cases: $name passed, but must fail"
     status=1
   elif grep -q "^FAULT .*$expect" "$log"; then

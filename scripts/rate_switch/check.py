@@ -50,7 +50,7 @@ def pinned(command, cpus):
 # Extraction
 # One OpenROAD session per corner. The results are kept next to a stamp of
 # the database and the scripts, so a second run on the same database reuses them.
-def extract(database, directory, cpus):
+def extract(database, directory, cpus, sessions):
     inputs = [os.path.join(HERE, "extract.tcl"), os.path.join(ROOT, "constraints/clocks.sdc"),
               os.path.join(ROOT, "flow/settings.tcl")]
     status = os.stat(database)
@@ -69,7 +69,7 @@ def extract(database, directory, cpus):
         os.remove(stamp)
     cpu_list = cpus.split(",")
     jobs = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=sessions) as pool:
         for index, corner in enumerate(CORNERS):
             env = dict(os.environ, RATE_SWITCH_DB=os.path.abspath(database), RATE_SWITCH_CORNER=corner,
                        RATE_SWITCH_OUT=os.path.abspath(directory), RATE_SWITCH_ROOT=ROOT)
@@ -180,8 +180,7 @@ def spef_clashes(path, instance_names, cone_nets):
 
 
 # Analysis of one run
-def analyse(directory, samples, references, arrivals, limits):
-    faults = []
+def read_events(directory):
     signals = {}
     requests = []
     settled = done = None
@@ -199,6 +198,12 @@ def analyse(directory, samples, references, arrivals, limits):
             raise CheckError(f"{directory}/events.log: line not understood: {line.strip()[:80]}")
     if settled is None or done is None or not requests:
         raise CheckError(f"{directory}: the run did not finish")
+    return signals, requests, settled, done
+
+
+def analyse(directory, samples, references, arrivals, limits):
+    faults = []
+    signals, requests, settled, done = read_events(directory)
 
     hits = []
     for line in open(os.path.join(directory, "stdout.log")):
@@ -269,6 +274,8 @@ def analyse(directory, samples, references, arrivals, limits):
             raise CheckError(f"{directory}: no complete phase at the root around request {index}")
         row = {"request": index, "direction": direction, "high": min(highs), "low": min(lows),
                "metastable": sum(1 for kind, when, _, _ in hits if kind == "METASTABLE" and start <= when < end),
+               "captured": {where.split(".")[-1] for kind, when, where, _ in hits
+                            if kind == "METASTABLE" and start <= when < end},
                "faults": []}
         first_new = rises(f"gated_{new}", moment, end)
         if not first_new:
@@ -315,6 +322,49 @@ def analyse(directory, samples, references, arrivals, limits):
     return results, faults, agreement, known_from
 
 
+# Waveform listing of one request, one row per change of the select, a gate
+# enable or the root, from the select's change to one new period after the
+# new clock's first rising edge at the root
+LISTED = (("clk_a", "clk_a"), ("clk_b", "clk_b"), ("select", "rate_q"), ("enable_a", "enable_a"),
+          ("enable_b", "enable_b"), ("root", "root"))
+
+
+def listing(directory, request):
+    signals, requests, settled, done = read_events(directory)
+    found = [(value, edge) for index, value, edge in requests if index == request]
+    if not found:
+        raise CheckError(f"{directory}: no request {request} to list")
+    value, edge = found[0]
+    new = "b" if value == 1 else "a"
+    changes = [moment for moment, _ in signals.get("rate_q", []) if edge <= moment < edge + 2000.0]
+    if not changes:
+        raise CheckError(f"{directory}: the rate register did not load request {request}")
+    start = changes[0]
+    first_new = [moment for moment, level in signals.get(f"gated_{new}", []) if level == "1" and moment > start]
+    root_new = [moment for moment, level in signals.get("root", []) if level == "1" and first_new and moment >= first_new[0]]
+    if not root_new:
+        raise CheckError(f"{directory}: clk_{new} never reaches the root after request {request}")
+    end = root_new[0] + PERIOD[new]
+
+    def level(name, moment):
+        before = [value for when, value in signals.get(name, []) if when <= moment]
+        if not before:
+            return "x"
+        # The rate register's model output is its inverted QN pin.
+        if name == "rate_q" and before[-1] in "01":
+            return "1" if before[-1] == "0" else "0"
+        return before[-1]
+
+    moments = sorted({moment for name in ("rate_q", "enable_a", "enable_b", "root")
+                      for moment, _ in signals.get(name, []) if start <= moment <= end})
+    lines = [f"request {request}, clk_{'a' if new == 'b' else 'b'} to clk_{new}, "
+             f"select changes at {start / 1000:.3f} ns",
+             f"{'time ps':>8}  " + "  ".join(f"{label:>8}" for label, _ in LISTED)]
+    for moment in moments:
+        lines.append(f"{moment - start:8.1f}  " + "  ".join(f"{level(name, moment):>8}" for _, name in LISTED))
+    return lines
+
+
 def duty_estimate(model, derate):
     """Shortest root phase from the switch path's rise and fall delays, derated as OCV would."""
     shortest = float("inf")
@@ -352,15 +402,33 @@ def simulate(corner, directory, model, samples, offsets, requests, cpus):
     return runs
 
 
+def spread_offsets(count):
+    return [round(index * PERIOD["b"] / count, 1) for index in range(count)]
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", nargs="?", default="build/flow/final.odb")
     parser.add_argument("--out", help="default build/rate_switch/run, or build/rate_switch/CASE for a case")
+    parser.add_argument("--extract-dir", help="default build/rate_switch/extract/STEM of the database")
     parser.add_argument("--case", help="bad input: a JSON file of netlist or SDF edits and limits")
-    parser.add_argument("--offsets", default="0,200,450,700,1000", help="clk_b phase offsets against clk_a, ps")
+    parser.add_argument("--spread", type=int, default=8, help="clk_b offsets spread evenly over one clk_b period")
+    parser.add_argument("--offsets", default="", help="further clk_b offsets against clk_a, ps")
     parser.add_argument("--requests", type=int, default=20)
     parser.add_argument("--samples", type=int, default=9)
     parser.add_argument("--cpus", default=os.environ.get("RATE_SWITCH_CPUS", "13,14"))
+    parser.add_argument("--sessions", type=int, default=len(CORNERS), help="OpenROAD sessions at once")
+    parser.add_argument("--waveform", default="SS:0", help="CORNER:OFFSET of the run whose first switch each way is listed")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     if arguments.out is None:
@@ -369,6 +437,7 @@ def main():
     began = time.time()
     limits = {"min_phase_ps": 450.0, "max_cycles": 8.0}
     report_lines = []
+    record_lines = []
 
     def say(text=""):
         print(text)
@@ -376,12 +445,13 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     report = os.path.join(arguments.out, "report.txt")
+    record = os.path.join(arguments.out, "record.rst")
     try:
         case = {}
         if arguments.case:
             with open(arguments.case) as file:
                 case = json.load(file)
-            unknown = set(case) - {"description", "netlist", "sdf_interconnect", "limits", "expect"}
+            unknown = set(case) - {"description", "netlist", "sdf_interconnect", "limits", "window_shift", "expect"}
             if unknown:
                 raise CheckError(f"case keys not understood: {sorted(unknown)}")
             for key, value in case.get("limits", {}).items():
@@ -393,11 +463,18 @@ def main():
                 raise CheckError(f"{tool} is not on PATH")
         if not os.path.exists(arguments.database):
             raise CheckError(f"{arguments.database} does not exist")
-        offsets = [float(text) for text in arguments.offsets.split(",")]
+        if arguments.spread < 1 or arguments.sessions < 1:
+            raise CheckError("--spread and --sessions must be at least 1")
+        chosen = spread_offsets(arguments.spread)
+        chosen += [float(text) for text in arguments.offsets.split(",") if text.strip()]
+        listed_corner, listed_offset = arguments.waveform.split(":")
+        listed_offset = float(listed_offset)
+        if listed_corner not in CORNERS:
+            raise CheckError(f"--waveform corner {listed_corner} is not one of {', '.join(CORNERS)}")
 
         stem = os.path.splitext(os.path.basename(arguments.database))[0]
-        extract_directory = os.path.join("build/rate_switch/extract", stem)
-        extraction = extract(arguments.database, extract_directory, arguments.cpus)
+        extract_directory = arguments.extract_dir or os.path.join("build/rate_switch/extract", stem)
+        extraction = extract(arguments.database, extract_directory, arguments.cpus, arguments.sessions)
         arrivals = {}
         references = {}
         for corner in CORNERS:
@@ -427,16 +504,33 @@ def main():
                               f"{sum(lost.values()) * 1000:.2f} fF of coupling to them in all, "
                               f"at most {max(lost.values(), default=0.0) * 1000:.2f} fF on one net")
 
+        # Offsets per corner
+        # Four clk_b periods take as long as five clk_a periods, so the pattern
+        # of edges repeats every 5 ns and offsets o and o + 250 ps meet the same
+        # edge relations. To the spread we add, per corner, the offset at which
+        # each synchroniser sees the other side's enable fall in the middle of
+        # its setup and hold window.
         models = {}
+        crossings = {}
+        offsets = {}
+        notes = {}
         runs = {}
         for corner in CORNERS:
             try:
                 models[corner] = cone.build(netlist_text, sdf_texts[corner], samples)
+                crossings[corner] = cone.crossing_offsets(models[corner])
             except cone.ConeError as error:
                 raise CheckError(f"{corner}: {error}")
-            for offset, job in simulate(corner, arguments.out, models[corner], samples, offsets,
+            notes[corner] = {offset: "" for offset in chosen}
+            for crossing in crossings[corner]:
+                offset = round(crossing["offset"] + float(case.get("window_shift", 0.0)), 1)
+                notes[corner][offset] = f"window {crossing['side']}"
+            offsets[corner] = sorted(notes[corner])
+            for offset, job in simulate(corner, arguments.out, models[corner], samples, offsets[corner],
                                         arguments.requests, arguments.cpus).items():
                 runs[(corner, offset)] = job
+        if (listed_corner, listed_offset) not in runs:
+            raise CheckError(f"--waveform {arguments.waveform} names no simulated case")
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(arguments.cpus.split(","))) as pool:
             jobs = {key: pool.submit(run, command, os.path.join(directory, "stdout.log"), RUN_TIMEOUT, directory)
                     for key, (directory, command) in runs.items()}
@@ -450,19 +544,27 @@ def main():
         say(f"cone: {len(models['SS']['cone'])} cells, {len(samples)} sampled flops")
         say(f"limits: no phase under {limits['min_phase_ps']:g} ps at u_clock_switch.u_root/Y, "
             f"new clock at the flops within {limits['max_cycles']:g} cycles of clk_b")
+        for corner in CORNERS:
+            for crossing in crossings[corner]:
+                say(f"{corner}: window {crossing['side']} at offset {crossing['offset']:.1f} ps (+ k x 250): "
+                    f"{crossing['launch']} falls into {crossing['capture']}, window "
+                    f"{crossing['window'][0]:.1f} ps setup, {crossing['window'][1]:.1f} ps hold")
         if case:
             say(f"case: {arguments.case}: {case.get('description', '')}")
             say(f"case expects a fault containing: {case.get('expect', '')}")
         say()
-        header = f"{'corner':6} {'direction':14} {'offset ps':>9} {'high ps':>8} {'low ps':>8} {'cycles':>7} {'meta':>5}  result"
+        columns = ["corner", "direction", "offset ps", "note", "high ps", "low ps", "cycles", "meta", "result"]
+        header = (f"{columns[0]:6} {columns[1]:14} {columns[2]:>9} {columns[3]:9} {columns[4]:>8} {columns[5]:>8} "
+                  f"{columns[6]:>7} {columns[7]:>5}  {columns[8]}")
         say(header)
         say("-" * len(header))
+        table = []
         failed = False
         details = []
         agreement = 0.0
         settle = 0.0
         for corner in CORNERS:
-            for offset in offsets:
+            for offset in offsets[corner]:
                 directory = runs[(corner, offset)][0]
                 results, faults, match, known_from = analyse(directory, samples, references[corner], arrivals[corner], limits)
                 agreement = max(agreement, match)
@@ -482,10 +584,23 @@ def main():
                         problems.append(f"low phase of {low:.1f} ps")
                     if cycles > limits["max_cycles"]:
                         problems.append(f"{cycles:.2f} cycles to the new clock")
+                    # A window case must hit its synchroniser in the direction in
+                    # which the old side's enable falls into it, or it missed
+                    # the crossing that it was placed on.
+                    for crossing in crossings[corner]:
+                        old = "b" if crossing["side"] == "a" else "a"
+                        flop = cone.identifier("c/" + crossing["capture"])
+                        if notes[corner][offset] == f"window {crossing['side']}" and direction.startswith(f"clk_{old}") \
+                                and not any(flop in row["captured"] for row in rows):
+                            problems.append(f"the window {crossing['side']} case never met the window of {crossing['capture']}")
                     problems.extend(faults)
                     result = "fail" if problems else "pass"
                     failed = failed or bool(problems)
-                    say(f"{corner:6} {direction:14} {offset:9g} {high:8.1f} {low:8.1f} {cycles:7.2f} {metastable:5d}  {result}")
+                    note = notes[corner][offset]
+                    say(f"{corner:6} {direction:14} {offset:9.1f} {note:9} {high:8.1f} {low:8.1f} {cycles:7.2f} "
+                        f"{metastable:5d}  {result}")
+                    table.append([corner, direction, f"{offset:.1f}", note or "spread", f"{high:.1f}", f"{low:.1f}",
+                                  f"{cycles:.2f}", str(metastable), result])
                     for problem in dict.fromkeys(problems):
                         details.append(f"{corner} {direction} offset {offset:g}: {problem}")
         say()
@@ -497,16 +612,34 @@ def main():
         estimates = ", ".join(f"{duty_estimate(models[corner], 0.05):.1f} ps at {corner}" for corner in CORNERS)
         say(f"shortest phase with 5% OCV on the switch path, estimated from the same delays and not judged: {estimates}")
         say("sampled flops: " + ", ".join(samples))
+        say()
+        waveforms = []
+        for request in (0, 1):
+            lines = listing(runs[(listed_corner, listed_offset)][0], request)
+            lines[0] = f"{listed_corner}, offset {listed_offset:g} ps, " + lines[0]
+            waveforms.append(lines)
+            for line in lines:
+                say(line)
+            say()
         for detail in details[:40]:
             say(f"FAULT {detail}")
         say(f"run time {time.time() - began:.0f} s")
         verdict = "RATE_SWITCH FAIL" if failed else "RATE_SWITCH PASS"
+
+        record_lines.extend(rst_table(columns, table))
+        for lines in waveforms:
+            record_lines.extend(["", lines[0] + ":", "", ".. code-block:: text", ""])
+            record_lines.extend("   " + line for line in lines[1:])
+        record_lines.extend(["", f"Verdict: {verdict}, run time {time.time() - began:.0f} s."])
     except (CheckError, OSError, ValueError, KeyError) as error:
         say(f"ERROR {error}")
         verdict = "RATE_SWITCH FAIL"
+        record_lines = [f"Verdict: {verdict}: {error}"]
     say(verdict)
     with open(report, "w") as file:
         file.write("\n".join(report_lines) + "\n")
+    with open(record, "w") as file:
+        file.write("\n".join(record_lines) + "\n")
     return 0 if verdict == "RATE_SWITCH PASS" else 1
 
 

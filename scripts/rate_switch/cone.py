@@ -283,7 +283,7 @@ def verilog(model, corner):
     lines.append("module rate_switch_cone (")
     lines.append("    input  wire " + ", ".join(ports) + ",")
     lines.append("    input  wire rate_d, tree_enable,")
-    lines.append("    output wire root, gated_a, gated_b, gated_scan, rate_q, clock_pin_a, clock_pin_b,")
+    lines.append("    output wire root, gated_a, gated_b, gated_scan, rate_q, clock_pin_a, clock_pin_b, enable_a, enable_b,")
     lines.append(f"    output wire [{len(samples) - 1}:0] sample")
     lines.append(");")
     lines.append("")
@@ -376,9 +376,85 @@ def verilog(model, corner):
     lines.append(f"    assign rate_q = {net_signal(cone['rate_select_reg'][2]['QN'])};")
     lines.append(f"    assign clock_pin_a = {pin_wire('u_clock_switch.u_gate_a.u_icg', 'CLK')};")
     lines.append(f"    assign clock_pin_b = {pin_wire('u_clock_switch.u_gate_b.u_icg', 'CLK')};")
+    lines.append(f"    assign enable_a = {pin_wire('u_clock_switch.u_gate_a.u_icg', 'ENA')};")
+    lines.append(f"    assign enable_b = {pin_wire('u_clock_switch.u_gate_b.u_icg', 'ENA')};")
     for index, pin in enumerate(samples):
         instance, pin_name = pin.rsplit("/", 1)
         lines.append(f"    assign sample[{index}] = {pin_wire(instance, pin_name)};")
     lines.append("")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
+
+
+# Static arrivals in the cone
+def flip(edge):
+    return "fall" if edge == "rise" else "rise"
+
+
+def propagate(model, net, edge, time=0.0):
+    """Latest arrival of each edge at every load pin reached from one edge on a net, through gates only."""
+    loads = {}
+    for pin, load_net in model["pin_net"].items():
+        loads.setdefault(load_net, []).append(pin)
+    reached = {}
+    pending = [(net, edge, time)]
+    while pending:
+        net, edge, time = pending.pop()
+        for load in loads.get(net, []):
+            if load not in model["interconnect"]:
+                continue
+            _, rise, fall = model["interconnect"][load]
+            moment = time + (rise if edge == "rise" else fall)
+            if reached.get((load, edge), float("-inf")) >= moment:
+                continue
+            reached[(load, edge)] = moment
+            instance, pin = load.rsplit("/", 1)
+            if instance not in model["cone"]:
+                continue
+            master, kind, pins = model["cone"][instance]
+            if kind not in COMBINATIONAL:
+                continue
+            output, inputs, _ = COMBINATIONAL[kind]
+            out_edge = edge if inputs[pin] == "+" else flip(edge)
+            delays = model["cells"][instance]["iopath"][(pin, output)]
+            pending.append((pins[output], out_edge, moment + delays[0 if out_edge == "rise" else 1]))
+    return reached
+
+
+# Window offsets
+# With both port edges at time 0, an offset o puts the rising edges of clk_b
+# at o + 1250 k against those of clk_a at 1000 j, so only o modulo 250 ps
+# matters. The crossing that decides a switch is the old side's second flop
+# letting its enable fall, which is a rising QN.
+def crossing_offsets(model):
+    """clk_b offsets at which the other side's falling enable meets the middle of each synchroniser's window."""
+    clock = {side: propagate(model, f"clk_{side}", "rise") for side in "ab"}
+    offsets = []
+    for capture in sorted(SYNCHRONISERS):
+        if capture not in model["cone"]:
+            raise ConeError(f"{capture} is not in the cone")
+        side = "a" if (f"{capture}/CLK", "rise") in clock["a"] else "b"
+        other = "b" if side == "a" else "a"
+        capture_clock = clock[side][(f"{capture}/CLK", "rise")]
+        data = None
+        for name, (master, kind, pins) in sorted(model["cone"].items()):
+            if kind != "DFFHQN" or name in SYNCHRONISERS or (f"{name}/CLK", "rise") not in clock[other]:
+                continue
+            launch = clock[other][(f"{name}/CLK", "rise")] + model["cells"][name]["iopath"][("CLK", "QN")][0]
+            for (load, edge), moment in propagate(model, pins["QN"], "rise", launch).items():
+                if load == f"{capture}/D":
+                    data = (name, edge, moment) if data is None or moment > data[2] else data
+        if data is None:
+            raise ConeError(f"no flop on clk_{other} reaches {capture}/D")
+        name, edge, moment = data
+        key = ("D", "posedge" if edge == "rise" else "negedge")
+        setup = model["cells"][capture]["setup"][key]
+        hold = model["cells"][capture]["hold"][key]
+        middle = (hold - setup) / 2
+        if side == "b":
+            offset = moment - capture_clock - middle
+        else:
+            offset = capture_clock + middle - moment
+        offsets.append({"capture": capture, "launch": name, "side": side, "offset": offset % 250.0,
+                        "window": (setup, hold)})
+    return offsets
