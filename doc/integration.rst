@@ -1,0 +1,406 @@
+Seille-HFB integration notes
+============================
+
+Seille-HFB is delivered as one flat hard block, ``seille_hfb``, in ASAP7.
+One layout serves the three modes (full span on ``clk_a``, alternate rate on
+``clk_b``, scan shift on ``scan_clk``), and the chip places eight copies of
+it. The behaviour at the ports and registers is in the Seille-HFB interface
+specification and the design behind it in the Seille-HFB specification.
+
+Unless stated otherwise, the figures come from run 06, the second routed
+database (run record "Run 06"). That database is not signed off, and
+the misses that concern the chip are named where they arise.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. Inside
+it the block uses M1 to M7 for signals (M2 to M7 are routed in run 06) and
+M8 and M9 for its supply straps, on which the chip's grid lands. The south
+edge carries no pin.
+
+.. list-table:: Outline (run 06)
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+     - Origin (um)
+   * - Die
+     - 162.00 x 201.42
+     - 32,630
+     - (0.00, 0.00)
+   * - Core
+     - 157.68 x 197.10
+     - 31,079
+     - (2.16, 2.16)
+
+Pins are on M4 on the west and east edges and on M5 on the north edge. A
+position is the centre of the pin along its edge, measured from the die's
+south-west corner, so it is a y value on the west and east edges and an x
+value on the north edge. Every bus is placed as one group, and the closest
+pins are 0.096 um apart (run 06).
+
+=====  ====  =====  =========  =======  ============
+Edge   Pins  Layer  From (um)  To (um)  Closest (um)
+=====  ====  =====  =========  =======  ============
+west   199   M4     45.324     156.108  0.096
+north  114   M5     105.324    135.180  0.096
+east   33    M4     99.180     102.252  0.096
+=====  ====  =====  =========  =======  ============
+
+=====  ==================  =========  ====  =====  =========  =======
+Edge   Port                Direction  Pins  Layer  From (um)  To (um)
+=====  ==================  =========  ====  =====  =========  =======
+west   band0_data[47:0]    input      48    M4     45.324     49.932
+west   band0_valid         input      1     M4     47.148     47.148
+west   band1_data[47:0]    input      48    M4     93.036     97.644
+west   band1_valid         input      1     M4     94.860     94.860
+west   clk_b               input      1     M4     100.620    100.620
+west   core_rst_n          input      1     M4     100.716    100.716
+west   clk_a               input      1     M4     100.812    100.812
+west   band2_data[47:0]    input      48    M4     103.788    108.396
+west   band2_valid         input      1     M4     108.300    108.300
+west   band3_data[47:0]    input      48    M4     151.500    156.108
+west   band3_valid         input      1     M4     156.012    156.012
+north  cfg_rdata[31:0]     output     32    M5     105.324    112.812
+north  cfg_clk             input      1     M5     105.708    105.708
+north  cfg_addr[9:0]       input      10    M5     105.804    106.668
+north  cfg_ack             output     1     M5     106.764    106.764
+north  cfg_req             input      1     M5     109.452    109.452
+north  cfg_rst_n           input      1     M5     109.548    109.548
+north  cfg_wdata[31:0]     input      32    M5     109.644    112.620
+north  cfg_we              input      1     M5     112.716    112.716
+north  scan_out[15:0]      output     16    M5     126.060    127.788
+north  scan_clk            input      1     M5     127.500    127.500
+north  scan_en             input      1     M5     127.596    127.596
+north  scan_mode           input      1     M5     127.692    127.692
+north  scan_in[15:0]       input      16    M5     133.740    135.180
+east   m_axis_tdata[31:0]  output     32    M4     99.180     102.252
+east   m_axis_tvalid       output     1     M4     99.948     99.948
+=====  ==================  =========  ====  =====  =========  =======
+
+The band lanes run from south to north in the order of their pins, and the
+two PLL clocks and the core reset sit together between lanes 1 and 2. These
+tables and the supply table below are printed by ``scripts/pin_map.tcl``
+from a database, for example on the flow's final database:
+
+.. code-block:: text
+
+   PIN_MAP_DB=build/flow/final.odb openroad -no_init -exit scripts/pin_map.tcl
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 0.7 V nominal (0.63 V at the slow
+corner). Its supply pins are the M9 straps, which run the whole height of
+the die:
+
+===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
+===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+VSS  M9     vertical   15      1.600       7.560       158.760    10.800      2.151 to 200.060
+VDD  M9     vertical   14      1.600       9.560       149.960    10.800      2.151 to 199.269
+===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+
+First and last are the x positions of the straps' centre lines (run 06).
+Below M9 the grid has M8 straps, small M7 landings, M5 and M6 straps over the
+core and over the macros' M4 supply pins, and M1 and M2 rails.
+
+Feed points
+~~~~~~~~~~~
+
+.. admonition:: Placeholder
+
+   The feed-point model is being redesigned. This paragraph will give the
+   bump array that the block's IR analysis assumes (pitch per rail, pad
+   size, the pads that land on the block and the feed points on the M9
+   straps), and the run that uses it.
+
+IR budget
+~~~~~~~~~
+
+The static IR drop inside the block may be at most 3% per rail, 21 mV at
+0.7 V, counted from the feed points on the M9 straps to the cells. That is
+the block's share of the chip's budget. The drops of the bumps, the package
+and the chip's own grid above M9 add to it, so the chip must fit them into
+its remaining share.
+
+Run 06 missed the block's share, with 5.13% (35.9 mV) on VDD and 5.51%
+(38.6 mV) on VSS, worst at the tap memory in the south-east corner, with the
+feed points of that run. Those figures rest on the SRAM power estimates
+below and will change with the feed-point model.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Period
+     - Source
+     - Reaches
+   * - ``clk_a``
+     - west, middle
+     - 1.0 ns
+     - converter PLL output A
+     - the core in full span, and the clock switch's own flops
+   * - ``clk_b``
+     - west, middle
+     - 1.25 ns
+     - converter PLL output B, asynchronous to ``clk_a``
+     - the core in the alternate rate, and the clock switch's own flops
+   * - ``cfg_clk``
+     - north
+     - 20 ns
+     - chip control block, asynchronous
+     - the register port
+   * - ``scan_clk``
+     - north
+     - 10 ns
+     - test controller, shift only
+     - every scan flop in scan shift
+
+The two PLL clocks meet in the clock switch at the core's centre, which
+drives one tree for the core. The insertion delay below is the latest
+arrival at any sink of that tree (flops and macro clock pins), with the
+mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 06's final
+database with extracted parasitics. The port-register column is the mean
+arrival at the registers behind the ports, midway between early and late,
+as run 06's sign-off computes it. This is the reference of every port
+budget below.
+
+.. list-table:: Core clock arrivals from the pin (run 06)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Flop mean (ps)
+     - Port registers (ps)
+     - Skew (ps)
+   * - ``clk_a``
+     - SS
+     - 331.3
+     - 313.6
+     - 293.1
+     - 73.3
+   * - ``clk_a``
+     - TT
+     - 
+     - 
+     - 220.1
+     - 
+   * - ``clk_a``
+     - FF
+     - 231.8
+     - 192.9
+     - 180.8
+     - 69.3
+   * - ``clk_b``
+     - SS
+     - 330.1
+     - 312.4
+     - 291.9
+     - 73.3
+   * - ``clk_b``
+     - TT
+     - 
+     - 
+     - 219.4
+     - 
+   * - ``clk_b``
+     - FF
+     - 231.4
+     - 192.5
+     - 180.4
+     - 69.3
+
+The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
+both functional modes. At FF the latest sink is a macro clock pin, so the
+insertion stands 23.5 ps above the latest flop. The register port's
+registers see ``cfg_clk`` 113.8 ps after the pin at SS, 84.1 ps at TT and
+68.1 ps at FF, and in scan shift the port registers see ``scan_clk``
+362.4 ps, 275.9 ps and 229.6 ps after it (run 06's sign-off).
+
+With ideal 50% PLL clocks the shortest phase at the switch output is 474.5 ps
+at SS and 485.5 ps at FF (run record "Run 11"). The limit is 450 ps, so duty
+cycle error and jitter at the PLL pins must stay within 24.5 ps at SS, or
+within 14.1 ps against that run's estimate of the shortest phase with 5% OCV
+on the switch path (464.1 ps).
+
+Port budgets
+------------
+
+A budget is the time that the outside takes, counted from the mean clock
+arrival at the block's port registers in the table above. For example, in
+full span the converter PHY may take 400 ps after that arrival, so the block
+keeps 1,000 - 400 - 30 = 570 ps, less the input register's setup, for its
+west-edge path. Every mode assumes a BUFx4_ASAP7_75t_R driving each input
+and 4 fF on every port, setup uncertainty of 3% of the period (30 ps at
+``clk_a``, 37.5 ps at ``clk_b``, 600 ps at ``cfg_clk``, 300 ps at
+``scan_clk``), 8 ps of hold uncertainty, and 5% OCV.
+
+.. list-table:: Budgets per mode, as late / early (ps)
+   :header-rows: 1
+
+   * - Ports
+     - full_span
+     - alt_rate
+     - scan_shift
+   * - ``band*_data``, ``band*_valid`` (in)
+     - 400 / 0 at ``clk_a``
+     - 500 / 0 at ``clk_b``
+     - 4,000 / 0 at ``scan_clk``
+   * - ``m_axis_tdata``, ``m_axis_tvalid`` (out)
+     - 500 / 0 at ``clk_a``
+     - 625 / 0 at ``clk_b``
+     - 4,000 / 0 at ``scan_clk``
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` (in),
+       ``cfg_ack``, ``cfg_rdata`` (out)
+     - 10,000 / 0 at ``cfg_clk``
+     - 10,000 / 0 at ``cfg_clk``
+     - 4,000 / 0 at ``scan_clk``
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 4,000 / 0 at ``scan_clk``, held (see below)
+     - 4,000 / 0 at ``scan_clk``, held
+     - 4,000 / 0 at ``scan_clk``
+   * - ``core_rst_n``
+     - asynchronous, 1,000 to its synchroniser
+     - asynchronous, 1,250 to its synchroniser
+     - 4,000 / 0 at ``scan_clk``
+   * - ``cfg_rst_n``
+     - asynchronous, 20,000 to its synchroniser
+     - asynchronous, 20,000 to its synchroniser
+     - 4,000 / 0 at ``scan_clk``
+   * - ``scan_mode``, ``scan_en``
+     - constant 0
+     - constant 0
+     - constant 1
+
+The resets are bounded from the pin to their first synchroniser flop with
+clock latency ignored, and their hold checks are cut. In the functional
+modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
+live value. They keep a bound of one ``scan_clk`` period, and their hold
+checks are cut. ``scan_mode`` must be static in every mode.
+
+Run 06's sign-off met every budget but one. Hold in scan shift at FF misses
+by 0.28 ps on two band inputs (``band1_data[18]`` to its input register), a
+listed miss. In the functional modes the worst hold slack is +5.2 ps at FF on
+the same input, and the worst output setup slack is +172.4 ps at SS in full
+span.
+
+Scan
+----
+
+Scan shift runs at 100 MHz on ``scan_clk`` with ``scan_mode`` and
+``scan_en`` high. There are 16 chains, each from ``scan_in[n]`` to
+``scan_out[n]``: chains 0 to 14 hold 603 or 604 core flops each and chain 15
+holds the register port's 100 flops (run 06). The scan flops have an
+inverted output only, so every chain inverts at every flop. The four flops
+of the clock switch run on the PLL clocks and are on no chain.
+
+Scan entry must keep this order, because an ICG latch is transparent only
+while its clock is low, and a PLL clock that stops high holds the core clock
+high:
+
+#. Raise ``scan_mode`` while both PLL clocks run or are low.
+#. Let each PLL clock have at least one low phase of 500 ps or more after
+   ``scan_mode`` rises, and then park it low.
+#. Only then start ``scan_clk``.
+
+The same rule holds at power-up, when a latch may start open.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is synchronised by two
+flops in its own domain, and the logic behind it is reset synchronously, so
+its clock must run for the whole length of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - core clock
+     - 8 ``cfg_clk`` periods (160 ns), and 16 core clocks with the core
+       clock running
+     - stream, block counter, snapshot control, correlator, LMS unit, core
+       registers (the tap memories keep their contents)
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 ``cfg_clk`` periods (160 ns)
+     - register port, its handshake and its status bits (the rate select
+       keeps its value)
+
+At power-up both resets are asserted together, with ``cfg_clk`` and both
+PLL clocks running. The rate select returns to ``clk_a`` only when the
+register port sees its own reset while it sees the core reset, so the two
+must overlap for at least the minimum length. Both PLL clocks must run while
+the clock switch settles, because it has no reset. Each side opens only after
+it has seen the other side's enable low, and a flop on a stopped clock keeps
+the value it powered up with. From an unknown start the switch output was
+known 4,960 ps after the rate register first loaded (run record "Run 11").
+Either reset may then be released first.
+
+A reset of one domain alone leaves the core clock where it is. After a core
+reset the stream and calibration are off until the host enables them again.
+During a core reset the register port completes every core-register access at
+once, without effect, and sets ACCESS_DROPPED.
+
+Rate switch, the host's side
+----------------------------
+
+Both PLL clocks must run for the whole switch. The host runs it as follows:
+
+#. Write the new select to RATE_SELECT (RATE, 0x002, bit 0). The port
+   acknowledges the write only at the end of the switch, so no other access
+   can start in between.
+#. After the acknowledge, read RATE if wanted. ACTIVE_CLOCK (bits 9:8) shows
+   which side's enable is on.
+#. Move the converter PHY and the stream's consumer to the new clock. The
+   switch has cleared the stream enable, so TVALID is low.
+#. Set STREAM_ENABLE (CONTROL, 0x010, bit 0). This reloads the taps and
+   refills the history before TVALID rises.
+
+Calibration resumes with band 0 on its own if CAL_ENABLE is still set. A
+write to RATE with the select it already has runs the same sequence without
+moving the clock, so the stream must be enabled again after it too. A RATE
+write during a core reset completes the switch and is acknowledged, and a
+cfg reset during a switch lets it complete with the new select kept.
+
+In run 11 the new clock reached the flops within 4.99 ``clk_b`` cycles of
+the select's change (limit 8), switching both ways at 10 phase offsets per
+corner. The register port's own steps (the hold handshake and the status
+synchronisers on ``cfg_clk``) add to that before the acknowledge.
+
+Estimates
+---------
+
+The SRAM macros have typical-only views. The following figures rest on them
+and are estimates:
+
+* every timing path that touches a macro, with the macros' own delays
+  derated by 10% either way in every corner,
+* the macro clock lead (-7.1 to 55.6 ps at SS in run 06) and the hold at the
+  macro inputs,
+* the power, 136.5 mW at TT on the workload in run 06's sign-off, of which
+  98.3 mW is in the macros, taken from their views and the requirements'
+  figures of 1.6 mW per 256x64, 1.0 mW per 256x32 and 1.4 mW per two-port
+  128x64 macro,
+* the IR drop above, which uses that power.
+
+Rebuilding the views
+--------------------
+
+.. admonition:: Placeholder
+
+   The scripts that write the hand-off views are being written. This section
+   will give the command and the output of each view (GDS, LEF, Liberty,
+   gate netlist, SPEF and SDC) and the run that made them.
