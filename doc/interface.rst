@@ -370,6 +370,34 @@ the write reaches the core, and TVALID is low for the 8 outputs launched
 after it, so no word mixes the old and new settings. The host should set them
 before enabling the stream.
 
+Calibration
+~~~~~~~~~~~
+
+With CAL_ENABLE set, the block steps one band's taps every 4,096 clocks and
+writes them back into entry CAL_STATE of that band's tap memories. Note
+that this calibration does not keep designed taps in place. It drives taps
+that were correct away from their designed values, because the correlation
+it measures is the plain output-to-input correlation with a fixed sign at
+each tap, and that is not zero for a correct filter (Seille-HFB
+specification, Known weakness of the estimate, and Seille-HFB design review,
+case S1, which is open). In the floating-point study of run record "Run 02: calibration
+study", exactly designed taps with CAL_THRESHOLD = 0 and CAL_STEP = 16 moved
+by 640 LSB over 40 updates per band, and the reconstruction error rose from
+-89 dB to -25 dB. A threshold above the wanted signal's correlation held the
+taps on white noise, but a multi-tone input still moved them by up to
+288 LSB, and with that threshold a sub-converter gain error was never
+corrected.
+
+The host should therefore leave CAL_ENABLE clear. If it enables
+calibration, it must set CAL_THRESHOLD above the correlation of the wanted
+signal and expect the taps of the current state to change. The written taps
+stay in the tap memories, and neither a core reset nor a cfg reset restores
+them. To restore a state, the host clears CAL_ENABLE, writes the designed
+entries (TAP_SELECT, TAP_DATA_LOW, TAP_DATA_HIGH, then TAP_COMMAND = 2) and
+then writes CAL_STATE again. That reloads the taps from the memories, and
+they become active at the next block boundary, with TVALID low until then.
+Reading the entries back with TAP_COMMAND = 1 shows whether they have moved.
+
 Meetings
 --------
 
