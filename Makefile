@@ -7,13 +7,23 @@ SIGNOFF_RUN_ARGS ?=
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model-check signoff clean flow-check-final flow-check-scan-final
+.PHONY: macro-views ci bench mutants early model-check signoff clean flow-check-final flow-check-scan-final
+
+# SRAM views for the power analysis
+MACRO_MASTERS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+MACRO_VIEWS := $(foreach master,$(MACRO_MASTERS),build/macro_views/$(master).lib)
+
+build/macro_views/%.lib: scripts/macro_views/power_free.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_views/power_free.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+macro-views: $(MACRO_VIEWS)
 
 # Function checks on the RTL and the bench, with line and branch coverage
-bench:
+bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-mutants:
+mutants: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 # Reference model self-test and its cross-check with the bench's package
@@ -24,7 +34,7 @@ model-check:
 # Constraints and taps on the placed database
 # The database is taken after scan stitching, because the functional modes'
 # exceptions on the scan ports match no path before the chains exist.
-early: flow-scan-stitch
+early: flow-scan-stitch macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: model-check bench mutants flow-ci early
@@ -42,7 +52,7 @@ flow-check-scan-final: flow-final
 
 # Full rebuild to GDS, then the sign-off command and every own check. Each
 # step runs even after another fails, so that one run lists every miss.
-signoff:
+signoff: macro-views
 	@$(MAKE) --no-print-directory flow-gds flow-place
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || failed="$$failed signoff"; \

@@ -7,6 +7,27 @@ require_constrained
 set_dont_use $dont_use_cells
 remove_buffers
 
+# Density target
+set free_area 0.0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+  if {[[$inst getMaster] isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set free_area [expr {$free_area + double([$core dx]) * [$core dy] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+set place_density [expr {$cell_area / $free_area + $place_density_addon}]
+if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
+  set place_density $::env(FLOW_PLACE_DENSITY)
+}
+puts [format "placement: cells %.0f um2 over %.0f um2 left free by the macros (%.1f%%), target density %.3f" \
+  $cell_area $free_area [expr {100 * $cell_area / $free_area}] $place_density]
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

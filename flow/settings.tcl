@@ -8,6 +8,10 @@ if {[info exists ::env(FLOW_BUILD)]} {
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set thread_count 8
+# A study may run with fewer threads; results repeat exactly only at a fixed count.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # Libraries
 set vt_tags {L R SL}
@@ -44,11 +48,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
 set target_utilization 0.56
-set utilization_tolerance 0.03
-# The core is sized for the routed block: in run 05 the standard cells grew
-# 13% from synthesis to routing (scan, the trees, repair), and the block
-# routed at 59.5% on a core sized for 56% at synthesis.
-set cell_growth 0.12
+set utilization_tolerance 0.01
+# The core is sized for the routed block. In run 06 the standard cells grew
+# 21% from the synthesized netlist (scan flops counted) to routing, and the
+# block routed at 58.3% on a core sized with 12%.
+set cell_growth 0.21
 set aspect_ratio 1.25
 set die_margin 2.16
 set site_name asap7sc7p5t
@@ -70,7 +74,9 @@ set scan_skip_pattern {u_clock_switch.*}
 # Placement and repair
 set min_routing_layer M2
 set max_routing_layer M7
-set place_density 0.70
+# The placer's density target follows the utilization of the area that the
+# macros leave free, so that the cells spread over all of it.
+set place_density_addon 0.10
 set setup_margin_ps 0
 # After the tree and after global routing, repair aims past the limits: in
 # run 05 the routed, extracted design read 31 ps worse in setup than the

@@ -94,9 +94,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization >= $required_utilization - $utilization_tolerance && $utilization <= $required_utilization + $utilization_tolerance}] \
-  [format "%.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f%% +- %.0f" \
-     [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $required_utilization}] [expr {100 * $utilization_tolerance}]]
+# The target is the routed block's. Before routing the tree, the repairs and
+# the port buffers are still to come, which added 3.8 points in run 06
+# (54.5% at global placement, 58.3% routed), so a placed block may lie up to
+# 6 points under the target.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set low [expr {$required_utilization - $utilization_tolerance - ($routed ? 0 : 0.05)}]
+set high [expr {$required_utilization + $utilization_tolerance}]
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f%% to %.0f%%" \
+     [expr {100 * $utilization}] [expr {$routed ? "routed" : "placed"}] $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
 set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
 verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $max_slvt_share}] \
   [format "%d of %d placed cells SLVT (%.2f%%), allowed %.0f%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
@@ -252,6 +265,7 @@ proc source_port {net} {
 set source_cache {}
 set scan_flops 0
 set plain {}
+set first_stages 0
 set loose {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -263,13 +277,15 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match DFF* $master]} {
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [source_port $clock] ni {clk_a clk_b}} {
+    if {[regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} [string map {\\ {}} [$inst getName]]]} {
+      incr first_stages
+    } elseif {$clock eq "NULL" || [source_port $clock] ni {clk_a clk_b}} {
       lappend plain [$inst getName]
     }
   }
 }
 verdict scan_flops [expr {$scan_flops > 0 && ![llength $plain] && ![llength $loose]}] \
-  "$scan_flops scan flops, [llength $plain] plain flops off the PLL clocks, [llength $loose] with SE off scan_en or SI open"
+  "$scan_flops scan flops, [llength $plain] plain flops off the PLL clocks other than $first_stages synchroniser first stages, [llength $loose] with SE off scan_en or SI open"
 
 if {$failures} {
   puts "check_floorplan: $failures items failed"
