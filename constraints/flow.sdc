@@ -20,13 +20,20 @@ set_output_delay {*}$b_outside -min 0 -add_delay [get_ports m_axis_*]
 
 source $constraint_dir/north.sdc
 
-# Register port in shift mode
-# Shift mode times the register port's inputs against scan_clk from the
-# mean arrival of every scan_clk register, while the port's flops sit on the
-# later cfg_clk branch of that clock, so their hold is repaired against
-# those budgets as well.
+# Every port in shift mode
+# Shift mode times every port against scan_clk from the mean arrival of
+# every scan_clk register, so the flow repairs hold against those budgets
+# too. The register port's flops sit on the later cfg_clk branch of that
+# clock, and the band inputs reach their capture flops through little more
+# than a port buffer (run 06 missed hold there by 0.28 ps at FF).
 set_input_delay {*}$scan_outside -max 4000 -add_delay $cfg_inputs
 set_input_delay {*}$scan_outside -min 0 -add_delay $cfg_inputs
+# The stream ports get only the early budget: with scan_mode free their
+# flops also run on the PLL clocks, and the 1 ns crossing bounds between
+# those and scan_clk would count the 4 ns late one.
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports band*]
+set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports m_axis_*]
+set_output_delay {*}$scan_outside -min 0 -add_delay $cfg_outputs
 
 # Scan control
 set scan_control [get_ports {scan_en scan_mode}]
@@ -43,13 +50,16 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 20000 -from [get_ports cfg_rst_n]
 # Both resets are asynchronous, so their hold checks mean nothing in the
 # functional modes.
-set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks {clk_a clk_b}]
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
 # Shift mode times the register-port reset against scan_clk with no hold
 # exception, and the port's flops sit late on that clock, so its hold is
 # repaired against the shift-mode budget.
 set_input_delay {*}$scan_outside -max 4000 -add_delay [get_ports cfg_rst_n]
 set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports cfg_rst_n]
+# The core reset gets only the early budget, since its 1 ns bound above
+# would count the 4 ns late one.
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports core_rst_n]
 
 source $constraint_dir/crossings.sdc
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database by threshold-voltage swaps alone, part 1:
 # the swaps are found here and applied by flow/eco_apply.tcl
-# Setup and hold are read with extracted parasitics at SS and FF. A cell on a
+# Setup and hold are read with extracted parasitics at SS and FF, in a
+# session for each mode (flow/eco.sh). A cell on a
 # path that misses setup is swapped to a faster flavour (RVT to LVT to SLVT);
 # a cell on a path that misses hold is swapped to a slower one where its own
 # setup slack allows. The kit's three flavours of a cell share one layout but
@@ -16,29 +17,44 @@ foreach lib [concat [kit_libs FF] $macro_libs] {
 }
 read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-# Shift mode also times the band inputs against scan_clk from the mean
-# arrival of every scan_clk register, which the flow's constraints leave to
-# clk_a and clk_b; sign-off found 7 of them 4.3 ps short of hold at FF.
-# Only the early arrival is given, since only hold is asked of it here.
-set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports band*]
+# One session a mode, each with the constraints that sign-off reads for it.
+# Each session starts from the swaps of the sessions before it.
+set mode $::env(FLOW_ECO_MODE)
+read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $report_dir
 
+# Earlier swaps
+set swaps {}
+set listing_file $build_dir/eco_swaps.txt
+if {[info exists ::env(FLOW_ECO_FIRST)]} {
+  file delete $listing_file
+} else {
+  set listing [open $listing_file]
+  while {[gets $listing line] >= 0} {
+    lassign $line name master_name
+    [$block findInst $name] swapMaster [$db findMaster $master_name]
+    dict set swaps $name $master_name
+  }
+  close $listing
+}
+
 # Extraction
 # The kit's rules hold one RC corner, which both library corners read. The
-# timer sees the extraction only through a SPEF written and read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules \
-  -corner_cnt 1 -max_res 50 -coupling_threshold 0.1 -cc_model 12 -context_depth 5
-set spef $report_dir/eco.spef
-write_spef $spef
+# timer sees the extraction only through a SPEF written and read back, and
+# the first session's SPEF serves the others.
+set spef $build_dir/eco.spef
+if {[info exists ::env(FLOW_ECO_FIRST)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules \
+    -corner_cnt 1 -max_res 50 -coupling_threshold 0.1 -cc_model 12 -context_depth 5
+  write_spef $spef
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-file delete $spef
 
 proc write_summary {file} {
   report_tns -max -digits 1 > $file
@@ -51,7 +67,7 @@ proc write_summary {file} {
   report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $file
   puts [exec cat $file]
 }
-write_summary $report_dir/eco_timing_before.txt
+write_summary $report_dir/eco_timing_before_$mode.txt
 
 # Flavours, fastest first
 set flavours {SL L R}
@@ -96,7 +112,6 @@ proc swap_flavour {inst step} {
   dict set ::swaps [$inst getName] [$master getName]
   return 1
 }
-set swaps {}
 proc path_insts {path_end} {
   set insts {}
   foreach pin [[$path_end path] pins] {
@@ -120,8 +135,11 @@ proc setup_slack_through {inst} {
   return $worst
 }
 
+# Each loop stops at a few ps of slack, which covers the difference between
+# this two-corner session and sign-off's sessions of one corner each (run 06
+# read 0.0 ps here where sign-off read -0.28 ps).
 set setup_margin 4e-12
-set hold_margin 3e-12
+set hold_margin 5e-12
 set faster 0
 set slower 0
 
@@ -195,17 +213,17 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-write_summary $report_dir/eco_timing_after.txt
-set report [open $report_dir/eco.txt w]
+write_summary $report_dir/eco_timing_after_$mode.txt
+set report [open $report_dir/eco_$mode.txt w]
 puts $report "cells swapped to a faster flavour $faster"
 puts $report "cells swapped to a slower flavour $slower"
 close $report
-puts [exec cat $report_dir/eco.txt]
+puts [exec cat $report_dir/eco_$mode.txt]
 
 # The swaps leave as a list, not as this database: the extraction rewrites
 # the wires' encoding in the database, and a database saved after it showed
 # 42,066 routing markers in a 15 x 20 um box where the routed one had 32.
-set listing [open $build_dir/eco_swaps.txt w]
+set listing [open $listing_file w]
 dict for {name master} $swaps {
   puts $listing [list $name $master]
 }

@@ -34,7 +34,7 @@ flow-macro-place: flow-floorplan
 	  -- $(FLOW_OPENROAD) flow/macro_place.tcl
 
 flow-pdn: flow-macro-place
-	@$(FLOW_STAGE) pdn $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/macro_place.odb flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAGE) pdn $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/macro_place.odb flow/pdn.tcl flow/power_grid.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/pdn.tcl
 
 flow-tapcell: flow-pdn
@@ -113,7 +113,7 @@ flow-check-scan: flow-scan-stitch
 	FLOW_DB=$(FLOW_BUILD)/scan_stitch.odb $(FLOW_OPENROAD) scripts/check_scan_chains.tcl
 
 flow-scan-cases: flow-scan-stitch
-	@set -e; for case in tests/cases/scan_chain_meta_end.tcl tests/cases/scan_chain_unbalanced.tcl; do \
+	@set -e; for case in tests/cases/scan_chain_first_stage.tcl tests/cases/scan_chain_unbalanced.tcl; do \
 	  if FLOW_DB=$(FLOW_BUILD)/scan_stitch.odb FLOW_DB_EDIT=$$case $(FLOW_OPENROAD) scripts/check_scan_chains.tcl \
 	      > $(FLOW_BUILD)/logs/case_$$(basename $$case .tcl).log 2>&1; then \
 	    echo "flow-scan-cases: $$case passed the chain check"; exit 1; fi; \
@@ -147,8 +147,8 @@ flow-detail-route: flow-global-route
 # The swaps are found with extracted parasitics and applied to the routed
 # database in a session of their own.
 flow-eco: flow-detail-route
-	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) \
-	  -- $(FLOW_OPENROAD) flow/eco.tcl
+	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/detail_route.odb flow/eco.tcl flow/eco.sh $(FLOW_COMMON) $(FLOW_SDC) \
+	  -- flow/eco.sh "$(FLOW_OPENROAD)"
 	@$(FLOW_STAGE) eco_apply $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco_swaps.txt flow/eco_apply.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/eco_apply.tcl
 

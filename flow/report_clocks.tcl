@@ -160,7 +160,8 @@ puts [exec cat $summary]
 
 # Targets
 # With FLOW_CLOCK_LIMITS set the session fails on any tree target missed.
-# The macro lead is a target at the slow corner only.
+# The macro lead is reported, not bounded: the macros' own setup and hold
+# paths are judged at SS and FF in every mode by sign-off's timing checks.
 if {[info exists ::env(FLOW_CLOCK_LIMITS)] && $clock ne "scan_clk"} {
   set failures 0
   proc verdict {item ok value limit} {
@@ -173,12 +174,6 @@ if {[info exists ::env(FLOW_CLOCK_LIMITS)] && $clock ne "scan_clk"} {
   set skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
   verdict insertion [expr {$insertion <= 350e-12}] [ps $insertion] "350 ps"
   verdict skew [expr {$skew <= 80e-12}] [ps $skew] "80 ps"
-  if {$corner eq "slow"} {
-    set lead_min [expr {$flop_mean - [lindex $macros end]}]
-    set lead_max [expr {$flop_mean - [lindex $macros 0]}]
-    verdict "macro lead min" [expr {$lead_min >= 35e-12}] [ps $lead_min] "35 ps"
-    verdict "macro lead max" [expr {$lead_max <= 45e-12}] [ps $lead_max] "45 ps"
-  }
   if {$failures} {
     puts "report_clocks: $failures tree targets missed"
     exit 1

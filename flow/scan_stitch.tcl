@@ -80,14 +80,44 @@ proc first_stage {inst} {
   return [regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} [string map {\\ {}} [$inst getName]]]
 }
 
-# Core chains split the ordered flops into nearly equal runs
-set ordered [location_order $core_flops]
-set count [llength $ordered]
+# Core chains
+# Each core chain takes a strip of the core from north to south, cut by x so
+# that the chains hold nearly equal counts. A chain runs south down the west
+# half of its strip and back north up the east half, so that both of its
+# ends lie near the scan ports on the north edge and no hop crosses the
+# core.
+proc strip_order {flops} {
+  set keys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keys [list $x $y $inst]
+  }
+  set keys [lsort -integer -index 0 $keys]
+  set half [expr {[llength $keys] / 2}]
+  set ordered {}
+  foreach key [lsort -integer -decreasing -index 1 [lrange $keys 0 [expr {$half - 1}]]] {
+    lappend ordered [lindex $key 2]
+  }
+  foreach key [lsort -integer -index 1 [lrange $keys $half end]] {
+    lappend ordered [lindex $key 2]
+  }
+  return $ordered
+}
+set by_x {}
+foreach inst $core_flops {
+  lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set count [llength $by_x]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set length [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
-  lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+  set strip {}
+  foreach entry [lrange $by_x $start [expr {$start + $length - 1}]] {
+    lappend strip [lindex $entry 1]
+  }
+  lappend chains [strip_order $strip]
   incr start $length
 }
 lappend chains [location_order $cfg_flops]
@@ -216,11 +246,18 @@ set report [open $report_dir/scan_stitch.txt w]
 puts $report "scan chains: [llength $chains], $stitched flops, chains invert at every flop (SDFH has only QN)"
 puts $report "tie cells removed from scan_out: $removed_ties, chains reordered to avoid a synchroniser at the end: $moved"
 puts $report ""
-puts $report [format "%-6s %-6s %7s  %-48s %s" chain tree flops first last]
+puts $report [format "%-6s %-6s %7s %9s  %-48s %s" chain tree flops "hop (um)" first last]
+set dbu [$block getDbUnitsPerMicron]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set members [lindex $chains $chain]
-  puts $report [format "%-6d %-6s %7d  %-48s %s" $chain [expr {$chain < $core_chains ? "core" : "cfg"}] [llength $members] \
-    [string map {\\ {}} [[lindex $members 0] getName]] [string map {\\ {}} [[lindex $members end] getName]]]
+  set longest 0
+  foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set longest [expr {max($longest, abs($x1 - $x0) + abs($y1 - $y0))}]
+  }
+  puts $report [format "%-6d %-6s %7d %9.1f  %-48s %s" $chain [expr {$chain < $core_chains ? "core" : "cfg"}] [llength $members] \
+    [expr {double($longest) / $dbu}] [string map {\\ {}} [[lindex $members 0] getName]] [string map {\\ {}} [[lindex $members end] getName]]]
 }
 close $report
 puts [exec cat $report_dir/scan_stitch.txt]

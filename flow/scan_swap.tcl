@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
 # The clock switch's own flops run on the PLL clocks, which stop in shift,
 # so they stay plain flops. They are found by their clock net, since a flop
 # that drives a port of the switch takes its name from the net outside.
+# Synchroniser first stages stay plain flops too, so that no scan path loads
+# the flop that resolves metastability.
 set pll_nets {}
 foreach port {clk_a clk_b} {
   lappend pll_nets [[$block findBTerm $port] getNet]
@@ -72,6 +74,7 @@ foreach port {clk_a clk_b} {
 set swapped 0
 set rvt 0
 set kept 0
+set first_stages 0
 foreach inst [$block getInsts] {
   set old_master [$inst getMaster]
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} [$old_master getName] -> drive vt]} {
@@ -80,6 +83,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst findITerm CLK] getNet] in $pll_nets || [string match $scan_skip_pattern [string map {\\ {}} $name]]} {
     incr kept
+    continue
+  }
+  if {[regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} [string map {\\ {}} $name]]} {
+    incr first_stages
     continue
   }
   if {[dict exists $macro_feeders $name]} {
@@ -110,6 +117,7 @@ file mkdir $report_dir
 set report [open $report_dir/scan_swap.txt w]
 puts $report "scan flops: $swapped swapped, $rvt of them RVT for macro inputs"
 puts $report "plain flops kept in the clock switch: $kept"
+puts $report "plain flops kept as synchroniser first stages: $first_stages"
 close $report
 puts [exec cat $report_dir/scan_swap.txt]
 

@@ -131,10 +131,9 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
       lappend chain_faults "chain $chain holds [clean [$inst getName]] from the other clock tree"
     }
   }
-  if {[llength $members]} {
-    set last [clean [[lindex $members end] getName]]
-    if {[regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} $last]} {
-      lappend chain_faults "chain $chain ends on the synchroniser first stage $last"
+  foreach inst $members {
+    if {[regexp {(^|\.)(\w+_)?meta(\[\d+\])?_reg$} [clean [$inst getName]]]} {
+      lappend chain_faults "chain $chain holds the synchroniser first stage [clean [$inst getName]]"
     }
   }
 }
