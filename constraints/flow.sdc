@@ -66,20 +66,23 @@ source $constraint_dir/crossings.sdc
 # Crossings seen only with scan_mode free
 # The register port's flops run on cfg_clk or on scan_clk, never on both at
 # once, so paths between the two get the port's own period, which its 10 ns
-# budgets need.
+# budgets need, and hold between the two means nothing.
+# cfg_clk to scan_clk
 set_max_delay -ignore_clock_latency 20000 -from [get_clocks cfg_clk] -to [get_clocks scan_clk]
-# The same flops seen the other way round.
+# scan_clk to cfg_clk
 set_max_delay -ignore_clock_latency 20000 -from [get_clocks scan_clk] -to [get_clocks cfg_clk]
-# One clock drives these flops at a time, so hold between the two means nothing.
+# Hold, cfg_clk to scan_clk
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks scan_clk]
-# The same flops seen the other way round.
+# Hold, scan_clk to cfg_clk
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks cfg_clk]
-# With scan_mode free the rate select on scan_clk reaches the switch's enable
-# synchronisers, which shift mode blocks.
+# The rate select on scan_clk reaches the switch's enable synchronisers,
+# which shift mode blocks. Those synchronisers make hold between the clocks
+# meaningless.
+# Rate select into the clk_a side
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks clk_a]
-# The same for the clk_b side.
+# Rate select into the clk_b side
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks scan_clk] -to [get_clocks clk_b]
-# Those synchronisers make hold between the clocks meaningless.
+# Hold into both sides
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
 # Scan control is held still whenever the PLL clocks or cfg_clk clock the
 # flops (the mode constraints fix it by case analysis), so its paths into
