@@ -374,7 +374,8 @@ against the limit of 450 ps.
 While ``scan_mode`` is high both PLL enables are forced off and the
 ``scan_clk`` enable is on. The switch has no reset and settles to the
 selected clock from any start state within a few cycles. Its flops run on the
-PLL clocks, so they are the only flops left off the scan chains.
+PLL clocks, so they stay off the scan chains, as do the synchronisers'
+first stages, so that no scan path loads a flop that resolves metastability.
 
 From a change of the select, the old side's enable falls at its second edge
 and its last pulse ends within 2.5 of its cycles. The new side's two flops
@@ -397,6 +398,19 @@ low, let each PLL clock have at least one low phase of 500 ps or more after
 latch may start open. Only then may ``scan_clk`` start. This is an
 integration rule for the PLL and test-controller owners, and the testbench
 runs the entry sequence with ``clk_a`` stopped high.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan flops are stitched after placement into 15 core chains, balanced to
+within one flop, and one chain for the register port's flops. Each core
+chain takes a strip of the core from north to south, cut by x so that the
+strips hold equal counts, and runs south down the west half of its strip and
+back north up the east half. Both ends of every chain then lie near the scan
+ports on the north edge, and no hop between two flops crosses the core. Run
+06's chains were cut from one serpentine over the whole core, and their
+hops between distant flops left 158 scan inputs over the slew limit once
+extracted.
 
 Resets
 ------
@@ -511,10 +525,20 @@ With 50,000 cells at about 0.12 um2 that is about 26,000 um2, a core of about
 4 gave about 16,500 um2 of cells (counted as scan flops) and macros, so the
 floorplan stage sized the core at 153.3 um by 191.7 um (run record "Run 01:
 first synthesis and the choice of TAPS"). The 56% is a target for the routed
-block: scan, the clock trees and repair grew the cells by 13% up to routing
-in run 05, which then routed at 59.5%, so the floorplan stage now sizes the
-core for the synthesized cells grown by 12%. That gives a core of 157.68 um
-by 197.10 um and a die of 162.00 um by 201.42 um (run record "Run 06").
+block, within one point. Scan, the clock trees, repair and the port buffers
+grew the cells by 21% from the synthesized netlist to routing in run 06,
+which routed at 58.3% on a core sized for 12%, so the floorplan stage now
+sizes the core for the synthesized cells grown by 21%, rounded down to the
+site and row grid. That gives a core of 160.866 um by 200.880 um and a die
+of 165.186 um by 205.200 um, 33,896 um2 against the outline goal of
+33,960 um2 (run record "Run 08: outline and placement density").
+
+The macros leave about 23,700 um2 of the core free, which the cells fill to
+about 34% at placement. The placer's density target is that figure plus
+0.10, so that the cells spread over the whole free area. At the former
+target of 0.70 the placer packed the cells into the middle third of the
+core (53% full) and left the west third at 15%, far from the band pins, and
+concentrated the current there.
 
 Data flows west to east through a corridor about 96 um tall across the middle
 of the core. Band lanes 0 to 3 run from south to north in the order of their
@@ -573,20 +597,84 @@ switch stands at the core's centre. At the slow corner, from each PLL pin:
      - 320
 
 Clock cells are SLVT. The skew limit of 80 ps covers every sink of the core
-tree, flops and macro clock pins alike. The macros are clocked 35 to 45 ps
-ahead of the flops at the slow corner, which meets their 50 ps input hold
-without delay chains, and the flops' own spread is held under 35 ps. Every
-macro input is driven from an RVT flop, and hold is checked at the fast
-corner with the lead the tree actually gives. Clock gates are coarse, one per
+tree, flops and macro clock pins alike. The tree aims to clock the macros about 40 ps
+ahead of the flops at the slow corner, which helps their 50 ps input hold,
+but it is tuned on placement estimates, and the routed lead differs by up to
+40 ps on the far branches (run 06: -7.1 to 55.6 ps at SS). The rule is
+therefore the timing itself: every path into and out of a macro meets setup
+at SS and hold at FF in every mode with the lead that the routed tree gives,
+as sign-off checks, and the lead is reported, not bounded. Every macro
+input is driven from an RVT flop. Clock gates are coarse, one per
 register bank that loads rarely.
 
 Power grid
 ~~~~~~~~~~
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over
-the core and over the macros' M4 supply pins, small M7 landings under M8, and
-M8 and M9 straps as the top's power, fed at bump pads assumed at a 50 um pitch
-for each rail. The estimate is 45 mW at the typical corner (26 mW of it in
-the macros) over 0.026 mm2, about 1.7 W/mm2, so the 3% limit (21 mV at
-0.7 V) needs wide, close M8 and M9 straps and dense macro connections. Macro
-power figures are estimates, because the SRAM views are typical only.
+the core and over the macros' M4 supply pins, M7 landings, and M8 and M9
+straps that carry only the two supplies and serve as the top's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of the layer for each net
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+     - follows the rows
+   * - M5 (over cells; 2.16 um over macros)
+     - 0.12
+     - 5.4
+     - 2%
+   * - M6
+     - 0.288
+     - 5.4
+     - 5%
+   * - M7
+     - 0.544
+     - 10.8
+     - 5%
+   * - M8, M9
+     - 1.8
+     - 5.6
+     - 32%
+
+The grid is fed at the chip's bump pads. We assume, for integration, that
+each rail has its bumps on a 50 um square array, that the VSS array sits
+25 um across and 25 um up from the VDD array, and that a pad is 16 um
+square. A pad feeds every M9 strap of its net that passes under it, at three
+points 6 um apart, and only a pad that lies wholly on the die counts. The
+block may be placed anywhere on the array, so the feed points are taken at
+the block's worst placement: the array offset, searched in 2.5 um steps,
+at which the core point farthest from a pad of its own rail is farthest.
+Both rails get the same treatment. On the run 07 die this leaves VDD with
+fewer pads than VSS (see the run record "Run 07: power grid"), and the IR
+figures are those of that placement. scripts/bump_sources.tcl writes the
+points into the sign-off configuration.
+
+The drop limit is 3% of 0.7 V, 21 mV on each rail, measured from the pads.
+The block draws about 64 mW at the typical corner, of which 26 mW are the
+SRAM estimates (1.6 mW for each 256x64, 1.0 mW for each 256x32 and 1.4 mW
+for each two-port 128x64), so each rail carries about 92 mA. The kit gives
+each layer's resistance per micron at its minimum width, which makes
+1.27 ohm per square on M1, 0.83 on M2, 0.46 on M5, 0.38 on M6 and 0.40 on
+M7. It gives none for M8 and M9, which we take at M7's figure. A strap
+pattern of width w at pair pitch p then acts as a sheet of 0.40 x p / w ohm
+per square for each net in its direction. The grid of run 06 (1.6 um at
+10.8 um) gave 2.7 ohm per square, and splitting its drop by layer showed
+that M9 and M8 carried 26 of VDD's 36 mV and 29 of VSS's 39 mV, with 5 to
+7 mV in the rails and under 5 mV in the via stacks, M5, M6 and M7 together.
+Those layers hold no signals, so the straps take the widest width and
+closest pitch that the rules allow: at 1 um and wider, parallel runs over
+1.8 um need 1 um of spacing, and the width must not exceed 2 um. Straps of
+1.8 um at 5.6 um give 1.24 ohm per square, 2.2 times less. On run 06's
+placement and powers, OpenROAD's grid analysis (scripts/ir_study.tcl) gave
+1.9% on VDD and 1.3% on VSS at the worst placement on the array, which
+leaves room for the block's growth in power between runs. The macros'
+M5 straps at 2.16 um reach every M4 supply bar. Macro power figures are
+estimates, because the SRAM views are typical only, and the kit's SRAM
+views carry placeholder power of their own that the analysis leaves out in
+favour of the estimates.
