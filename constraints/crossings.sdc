@@ -23,15 +23,15 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clo
 # PLL clocks and scan_clk
 # In shift the switch's enables keep their PLL clock and reach the scan_clk
 # flops that sample them.
-# clk_a enables
+# Enables of the clk_a side
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_a] -to [get_clocks scan_clk]
-# clk_b enables
+# Enables of the clk_b side
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_b] -to [get_clocks scan_clk]
 
 # Hold between asynchronous clocks
-# From clk_a
+# Hold out of clk_a
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks {clk_b cfg_clk scan_clk}]
-# From clk_b
+# Hold out of clk_b
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks {clk_a cfg_clk scan_clk}]
-# From cfg_clk
+# Hold out of cfg_clk
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks {clk_a clk_b}]
