@@ -75,10 +75,10 @@
       "+test=cal_meetings",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets",
       "+test=rate_switch",
-      "+test=switch_resets",
       "+test=registers",
+      "+test=held_request",
+      "+test=late_reload",
       "+test=scan",
       "+test=arith"
     ]

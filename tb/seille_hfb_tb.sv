@@ -383,13 +383,20 @@ module seille_hfb_tb;
     end
   end
 
-  // The falling-edge times let the host tell whether it stands on a falling edge
+  // The falling-edge times let the host tell whether it stands on a falling edge. A test can
+  // lengthen one low phase once (cfg_shift_ns), which moves every later edge against the core clock.
+  real cfg_shift_ns = 0.0;
+
   initial begin : cfg_clock_source
     #3.003;
     forever begin
       if (cfg_clk) cfg_fall_ps = now_ps();
       cfg_clk = ~cfg_clk;
       #(CFG_PERIOD / 2.0);
+      if (!cfg_clk && cfg_shift_ns > 0.0) begin
+        #(cfg_shift_ns);
+        cfg_shift_ns = 0.0;
+      end
     end
   end
 
@@ -811,9 +818,12 @@ module seille_hfb_tb;
     end
   endtask
 
+  realtime last_edge_time = 0;
+
   task automatic core_capture();
     int index;
     edge_count++;
+    last_edge_time = $realtime;
     index = history_index(edge_count);
     for (int b = 0; b < 4; b++) begin
       history_word[index][b] = band_data[b];
@@ -1266,6 +1276,12 @@ module seille_hfb_tb;
     cal_status_dropped = 1'b0;
     windows_swapped++;
     cal_begin_window(e, (window_band + 1) % 4, int'(core_register[ADDR_CAL_STATE[7:0]][6:0]));
+    // A window that starts on a stopped stream correlates words the bench does not follow
+    if (stream_off_in_window) begin
+      cal_mode = CAL_LOST;
+      cal_status_unknown = 1'b1;
+      stream_off_in_window = 1'b0;
+    end
   endtask
 
   task automatic cal_offsets(input longint e);
@@ -1334,6 +1350,13 @@ module seille_hfb_tb;
       cal_status_change();
       windows_written++;
     end
+    // A reload that a stream enable requested and that has not swapped yet ends with the written
+    // entries in this band's shadow taps, whether its read came before the write-back or after it
+    if (reload_from_enable && reload_state == window_state &&
+        (tvalid_state == STREAM_RELOAD || (tvalid_state == STREAM_FALL && fall_next == STREAM_RELOAD)))
+      for (int p = 0; p < 2; p++)
+        if (shadow_loaded[p])
+          for (int t = 0; t < 4; t++) reload_taps[window_band][p][t] = entry_tap_used(lms_result[p], t);
   endfunction
 
   function automatic void accumulate(input longint n);
@@ -1623,6 +1646,29 @@ module seille_hfb_tb;
   bit trace_access = 1'b0;
   int access_after_cfg_reset = 100;
 
+  // Host cycles for which cfg_req stays high after cfg_ack has risen
+  int request_hold = 0;
+  int held_cycles = 0;
+
+  // The port lowers cfg_ack only after the request falls, and read data stays valid while cfg_ack is high
+  task automatic hold_after_ack(input bit we, input logic [9:0] addr, input logic [31:0] rdata);
+    for (int k = 1; k <= request_hold && !host_abort; k++) begin
+      host_edge();
+      held_cycles++;
+      checks_access++;
+      if (!cfg_ack) begin
+        fail($sformatf("cfg_ack fell %0d cycles after the acknowledge of %s %03h while cfg_req was still high", k,
+                       we ? "a write to" : "a read of", addr));
+        break;
+      end
+      if (cfg_rdata !== (we ? 32'h0 : rdata)) begin
+        fail($sformatf("cfg_rdata %08h, %0d cycles after the acknowledge of %s %03h, expected %08h as at the acknowledge",
+                       cfg_rdata, k, we ? "a write to" : "a read of", addr, we ? 32'h0 : rdata));
+        break;
+      end
+    end
+  endtask
+
   task automatic cfg_access(input bit we, input logic [9:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     int limit;
     int waited;
@@ -1671,15 +1717,16 @@ module seille_hfb_tb;
     rdata = access_aborted ? 32'h0 : cfg_rdata;
     access_ack_edge = edge_count;
     access_ack_time = $realtime;
-    cfg_req = 1'b0;
-    cfg_we = 1'($urandom);
-    cfg_addr = 10'($urandom);
-    cfg_wdata = $urandom;
     if (trace_access)
       $display("ACCESS %0.1f ns edge %0d: %s %03h data %08h rdata %08h, %0d cycles%s", access_request_time,
                access_request_edge, we ? "write" : "read", addr, wdata, rdata, access_cycles,
                access_aborted ? ", aborted" : "");
     if (!access_aborted) access_end(we, addr, wdata, rdata);
+    if (!access_aborted && request_hold > 0) hold_after_ack(we, addr, rdata);
+    cfg_req = 1'b0;
+    cfg_we = 1'($urandom);
+    cfg_addr = 10'($urandom);
+    cfg_wdata = $urandom;
     waited = 0;
     while (cfg_ack && !host_abort) begin
       host_edge();
@@ -1928,8 +1975,12 @@ module seille_hfb_tb;
   // ------------------------------------------------------------------
   // Stream and calibration side of register writes
 
+  bit reload_from_enable = 1'b0;
+  bit stream_off_in_window = 1'b0;
+
   function automatic void start_reload(input int state);
     reload_request_edge = edge_count;
+    reload_from_enable = 1'b0;
     reload_bounded = 1'b0;
     reload_state = state;
     for (int b = 0; b < 4; b++)
@@ -1965,7 +2016,16 @@ module seille_hfb_tb;
         fall_next = STREAM_OFF;
         fall_deadline = NEVER;
       end
-      if (cal_mode == CAL_RUN && !control_cal_off) cal_mode = CAL_LOST;
+      // Once the correlated blocks and their outputs are in the snapshots, the stream can stop until
+      // the window ends without changing the update
+      if (cal_mode == CAL_RUN && !control_cal_off) begin
+        if (edge_count >= window_start + longint'(BLOCK_CLOCKS) * window_blocks + 16) stream_off_in_window = 1'b1;
+        else cal_mode = CAL_LOST;
+      end
+    end
+    if (control_reload) begin
+      reload_from_enable = 1'b1;
+      stream_off_in_window = 1'b0;
     end
     if (control_cal_off) drop_begin();
     if (control_cal_on && !value[0]) begin
@@ -2126,6 +2186,7 @@ module seille_hfb_tb;
     end
     cal_mode = CAL_IDLE;
     cal_start_pending = 1'b0;
+    stream_off_in_window = 1'b0;
     gap_open = 1'b0;
     hypothesis_on = 1'b0;
     core_registers_reset();
@@ -2236,7 +2297,8 @@ module seille_hfb_tb;
   endtask
 
   task automatic power_up();
-    // Both resets are low from time zero
+    // Both resets are low from time zero. A second test in the same run asserts them again.
+    if (core_rst_n || cfg_rst_n) both_reset_assert();
     host_cycles(10);
     both_reset_release();
     tvalid_checking = 1'b1;
@@ -2364,7 +2426,7 @@ module seille_hfb_tb;
     int latency;
     longint start;
     longint samples_per_kclk;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     $display("TEST workload: full span, calibration on, w = 0, every alignment 3. Every TVALID and ",
              "TDATA against the model, the write-back of two windows, CAL_STATUS and the tap entries ",
              "read back; throughput, tap refresh and latency.");
@@ -2413,7 +2475,7 @@ module seille_hfb_tb;
   task automatic test_alt_rate();
     int latency;
     longint window_end;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     $display("TEST alt_rate: switch to clk_b by the RATE sequence mid-stream, re-enable, stream with ",
              "calibration and a tap swap, then a cfg reset alone mid-stream. Every TVALID and TDATA; ",
              "latency at w = 0, d = 3.");
@@ -2466,7 +2528,7 @@ module seille_hfb_tb;
     longint predicted;
     longint magnitude;
     logic [31:0] threshold;
-    watchdog_ns = 100000.0;
+    watchdog_ns = $realtime + 100000.0;
     $display("TEST calibration: one window per band with 1, 2, 3 and 14 blocks, band data at the block",
              " edges, full-scale negative samples with the quarter-rate shift, and a threshold, then eight ",
              "windows of repeating band data with the threshold on either side of C(1,0). Every ",
@@ -2544,7 +2606,7 @@ module seille_hfb_tb;
     int band;
     int phase;
     longint next_start;
-    watchdog_ns = 250000.0;
+    watchdog_ns = $realtime + 250000.0;
     $display("TEST cal_meetings: CAL_STATE written across every phase of an update window, tap writes ",
              "and reads meeting the LMS read and write-back, a write to another entry, and CAL_ENABLE ",
              "cleared mid-window. Tap memory and the taps in use checked against the model.");
@@ -2666,7 +2728,7 @@ module seille_hfb_tb;
     bit read_dropped;
     bit is_read;
     int length;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     $display("TEST core_reset: core reset alone mid-stream at its minimum length, in each cycle of a ",
              "core-register handshake, and with a reload pending; an access in the first cycle after ",
              "each. TVALID every clock, STATUS, register reset values and the kept tap memory.");
@@ -2752,7 +2814,7 @@ module seille_hfb_tb;
     logic [31:0] new_value;
     bit held;
     int length;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     $display("TEST cfg_reset: register-port reset alone mid-stream at its minimum length, in each ",
              "cycle of a core-register handshake (with a request held across its end), and mid-stream ",
              "on clk_b. Every TVALID and TDATA, and an access in the first cycle after each.");
@@ -2831,7 +2893,7 @@ module seille_hfb_tb;
     bit dropped;
     int length;
     int latency;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     $display("TEST both_resets: both resets together mid-stream at the minimum length, in each cycle ",
              "of a core-register handshake, and from clk_b. The rate select returns to clk_a; TVALID ",
              "every clock and an access in the first cycle after each.");
@@ -2895,7 +2957,7 @@ module seille_hfb_tb;
     int latency_a;
     int latency_b;
     int steps;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
     $display("TEST rate_switch: switches each way mid-stream, a RATE write with the select it already ",
              "has, switches with the stream off, one to a stopped clk_b stepped slowly, and a RATE write ",
              "while the core is in reset. TVALID ",
@@ -3016,7 +3078,7 @@ module seille_hfb_tb;
     int length;
     int iteration;
     string kind_name [3] = '{"core", "cfg", "both"};
-    watchdog_ns = 120000.0;
+    watchdog_ns = $realtime + 120000.0;
     $display("TEST switch_resets: core reset, cfg reset and both together in each cycle of the ",
              "rate-switch sequence, both ways, each at its minimum length with an access in the first ",
              "cycle after. RATE, the active clock, TVALID and the stream afterwards.");
@@ -3083,7 +3145,7 @@ module seille_hfb_tb;
                                  10'h155, 10'h2AA, 10'h3F0, 10'h3FF};
     logic [7:0] aligns [10] = '{8'h00, 8'h55, 8'hAA, 8'hFF, 8'hE4, 8'h1B, 8'h9C, 8'h63, 8'hC6, 8'h39};
     logic [63:0] entry;
-    watchdog_ns = 90000.0;
+    watchdog_ns = $realtime + 90000.0;
     $display("TEST registers: reset values, writable bits, unmapped and read-only addresses, STATUS, ",
              "tap entries through the port, settings changed mid-stream over every window, alignment ",
              "and shift, band valids dropped, stream disable and a state change. Every TVALID and ",
@@ -3209,7 +3271,7 @@ module seille_hfb_tb;
     logic [31:0] held_data;
     bit held_valid;
     int cycles;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
     $display("TEST scan: scan entry with clk_a stopped high, then the register port, a core register ",
              "and the stream on scan_clk. Checks the port and core move only with scan_clk edges, ",
              "TVALID and TDATA on scan_clk.");
@@ -3298,7 +3360,7 @@ module seille_hfb_tb;
     int total_clocks;
     logic [79:0] tap_record;
     string expected_file;
-    watchdog_ns = 250000.0;
+    watchdog_ns = $realtime + 250000.0;
     $display("TEST arith: replays the directed cases in tests/cases/arith (every shift, window and ",
              "alignment, rounding, saturation, full-scale negative samples, dropped valids). TVALID ",
              "and TDATA of every replayed clock against expected.hex and the bench's own prediction.");
@@ -3352,6 +3414,173 @@ module seille_hfb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: the host holds cfg_req after cfg_ack
+
+  task automatic test_held_request();
+    int holds [4] = '{1, 2, 7, 30};
+    watchdog_ns = $realtime + 80000.0;
+    $display("TEST held_request: the host holds cfg_req high for 1 to 50 cycles after cfg_ack on port ",
+             "registers, core registers, tap commands and rate switches, with the stream running. ",
+             "cfg_ack and cfg_rdata in every held cycle, and each access taking effect once: a held ",
+             "CAL_STATE write reloads once, and a held STATUS clear or core write is not repeated after ",
+             "a core reset during the hold.");
+    power_up();
+    clear_status();
+    load_state(4);
+    configure(0, 8'hFF, 9);
+    reg_write(ADDR_CAL_STATE, 4);
+    enable_stream(1'b0);
+
+    // Each kind of access held, then one that is not
+    foreach (holds[i]) begin
+      request_hold = holds[i];
+      reg_check(ADDR_ID);
+      reg_check(ADDR_STATUS);
+      reg_write(ADDR_CAL_THRESHOLD, $urandom);
+      reg_check(ADDR_CAL_THRESHOLD);
+      reg_write(ADDR_TAP_SELECT, tap_select_word(i, i % 2, 4));
+      reg_write(ADDR_TAP_COMMAND, 32'h1);
+      reg_check(ADDR_TAP_DATA_LOW);
+      reg_check(ADDR_TAP_DATA_HIGH);
+      reg_write(ADDR_TAP_DATA_LOW, $urandom);
+      reg_write(ADDR_TAP_COMMAND, 32'h2);
+      request_hold = 0;
+      reg_check(ADDR_CAL_THRESHOLD);
+      tap_check_entry(i, i % 2, 4);
+    end
+
+    // CAL_STATE held past the swap of its reload, so that a second write would drop TVALID again
+    load_state(5);
+    request_hold = 50;
+    reg_write(ADDR_CAL_STATE, 5);
+    request_hold = 0;
+    expect_true(tvalid_state == STREAM_ON, "TVALID did not rise again during a held CAL_STATE write");
+    wait_edges(300);
+
+    // STATUS clear held across a core reset: CORE_RESET_SEEN must stay set
+    clear_status();
+    request_hold = 24;
+    fork
+      reg_write(ADDR_STATUS, 32'h3);
+      begin
+        wait (cfg_ack);
+        host_cycles(2);
+        core_reset_pulse();
+      end
+    join
+    request_hold = 0;
+    wait_port_out_of_reset();
+    reg_check(ADDR_STATUS);
+
+    // Core write held across a core reset: neither dropped nor done again after the reset
+    request_hold = 24;
+    fork
+      reg_write(ADDR_CAL_STEP, 32'h5A);
+      begin
+        wait (cfg_ack);
+        host_cycles(2);
+        core_reset_pulse();
+      end
+    join
+    request_hold = 0;
+    wait_port_out_of_reset();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CAL_STEP);
+    clear_status();
+
+    // Rate switches held
+    request_hold = 10;
+    reg_write(ADDR_RATE, 32'h1);
+    reg_check(ADDR_RATE);
+    reg_write(ADDR_RATE, 32'h0);
+    request_hold = 0;
+    reg_check(ADDR_RATE);
+    configure(0, 8'hFF, 9);
+    reg_write(ADDR_CAL_STATE, 5);
+    enable_stream(1'b0);
+    wait_edges(200);
+    $display("NOTE cfg_req held for %0d cycles after an acknowledge in all", held_cycles);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: a reload read granted late
+
+  function automatic realtime edge_time(input longint n);
+    return last_edge_time + (n - edge_count) * core_period();
+  endfunction
+
+  // A write whose request rises 0.3 ns after core edge `request`. One low phase of cfg_clk is
+  // lengthened first, so that a falling edge lands there.
+  task automatic write_at_edge(input longint request, input logic [9:0] addr, input logic [31:0] data);
+    realtime target;
+    realtime next_fall;
+    real shift;
+    host_after_fall();
+    target = edge_time(request) + 0.3;
+    next_fall = real'(cfg_fall_ps) / 1000.0 + CFG_PERIOD;
+    if (target < next_fall + 2 * CFG_PERIOD) fail("bench: a timed write was scheduled too soon");
+    shift = (target - next_fall) - CFG_PERIOD * $floor((target - next_fall) / CFG_PERIOD);
+    cfg_shift_ns = shift;
+    #(CFG_PERIOD + shift + 0.01);
+    #(target - $realtime - 0.5);
+    reg_write(addr, data);
+    if (access_request_edge != request)
+      fail($sformatf("bench: timed write raised at core edge %0d, aimed at %0d", access_request_edge, request));
+  endtask
+
+  task automatic test_late_reload();
+    int offsets [4] = '{15, 23, 22, 16};
+    int state;
+    int band;
+    int lead;
+    longint update;
+    watchdog_ns = $realtime + 120000.0;
+    $display("TEST late_reload: calibration on, the stream stopped after the correlated blocks and ",
+             "enabled again in the update block, so that its reload request meets the LMS read (offset ",
+             "15), the write-back (23), the clock before it (22, both shadow loads in one clock) and the ",
+             "clock after the read (16). Every TVALID and TDATA against the model: the first valid word ",
+             "is at block address 0, the band under update shows its written taps and the other bands ",
+             "the entries written just before.");
+    power_up();
+    clear_status();
+    state = 12;
+    load_state(state);
+    configure(0, align_packed(1, 1, 1, 1), 9);
+    calibration_settings(state, 2, 64, 32'h0, 4'b0000);
+    wait_block_offset(8);
+    enable_stream(1'b1);
+    expect_true(cal_mode == CAL_RUN, "calibration window did not start");
+
+    foreach (offsets[k]) begin
+      // New entries for every band but the next window's, so that the reload changes their taps
+      band = (window_band + 1) % 4;
+      wait_until_edge(lms_write_edge() + 40);
+      for (int b = 0; b < 4; b++)
+        if (b != band) tap_write_entry(b, k % 2, state, random_entry());
+      wait_until_edge(window_start + WINDOW_CLOCKS + 8);
+      expect_true(cal_mode == CAL_RUN && window_band == band, "calibration lost its window");
+
+      // Stream off once the correlated blocks and their outputs are in the snapshots
+      write_at_edge(window_start + longint'(BLOCK_CLOCKS) * window_blocks + 20, ADDR_CONTROL, 32'h2);
+      if (fall_observed_edge <= access_request_edge) fail("TVALID did not fall after the stream was disabled");
+      lead = int'(fall_observed_edge - 1 - access_request_edge);
+
+      // Stream on, with its reload request in the chosen clock of the update block
+      update = window_start + longint'(BLOCK_CLOCKS) * (window_blocks + 1);
+      write_at_edge(update + offsets[k] - lead, ADDR_CONTROL, 32'h3);
+      $display("NOTE band %0d: reload requested at offset %0d of its update block (CONTROL writes take %0d clocks)",
+               band, offsets[k], lead);
+      wait_stream_on();
+      expect_true(reload_boundary == update + BLOCK_CLOCKS, "the reload did not swap at the end of the update block");
+    end
+
+    // Written-back entries
+    wait_until_edge(lms_write_edge() + 40);
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 2; p++) tap_check_entry(b, p, state);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin : main
@@ -3365,11 +3594,19 @@ module seille_hfb_tb;
       "alt_rate": test_alt_rate();
       "calibration": test_calibration();
       "cal_meetings": test_cal_meetings();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_both_resets();
+      end
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
-      "rate_switch": test_rate_switch();
+      "rate_switch": begin
+        test_rate_switch();
+        test_switch_resets();
+      end
       "switch_resets": test_switch_resets();
+      "held_request": test_held_request();
+      "late_reload": test_late_reload();
       "registers": test_registers();
       "scan": test_scan();
       "arith": test_arith();
