@@ -311,6 +311,16 @@ foreach group [dict keys $groups] {
 }
 refresh_timing
 
+# Cells the floorplan placed
+# The clock switch's cells stand where the floorplan put them (FIRM), with
+# no room to grow, so repair must leave their sizes alone. Run 07's first
+# try upsized enable_b_reg into its synchroniser.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Timing repair
 # Port budgets follow the built tree, so the constraints are read again now
 # that clock arrivals are real.

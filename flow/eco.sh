@@ -1,8 +1,27 @@
 #!/usr/bin/env bash
-# Timing ECO sessions, one for each mode, each adding to the swaps of the last
+# Timing ECO sessions, one for each mode at each corner, each adding to the
+# swaps of the last. The slow sessions list the setup-critical cells that
+# the fast ones leave alone.
 set -euo pipefail
 openroad="$1"
-env FLOW_ECO_MODE=full_span FLOW_ECO_FIRST=1 $openroad flow/eco.tcl
-env FLOW_ECO_MODE=alt_rate $openroad flow/eco.tcl
-env FLOW_ECO_MODE=scan_shift $openroad flow/eco.tcl
-rm -f "$FLOW_BUILD/eco.spef"
+rm -f "$FLOW_BUILD/eco_setup_critical.txt"
+
+# Sequential views whose clock gates pass the clock when held open
+mkdir -p "$FLOW_BUILD/lib_views"
+for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,FF}_nldm_220123.lib; do
+    python3 scripts/lib_views/icg_open.py "$lib" "$FLOW_BUILD/lib_views/$(basename "$lib")"
+done
+
+first=1
+for mode in full_span alt_rate scan_shift; do
+    if [ $first = 1 ]; then
+        env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=slow FLOW_ECO_FIRST=1 $openroad flow/eco.tcl
+        first=0
+    else
+        env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=slow $openroad flow/eco.tcl
+    fi
+done
+for mode in full_span alt_rate scan_shift; do
+    env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=fast $openroad flow/eco.tcl
+done
+rm -f "$FLOW_BUILD/eco.spef" "$FLOW_BUILD/eco_setup_critical.txt"

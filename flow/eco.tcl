@@ -8,20 +8,29 @@
 # for the implant, so no cell moves and no wire is touched.
 source flow/load.tcl
 
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [kit_libs FF] $macro_libs] {
-  read_liberty -corner fast $lib
+# One session a mode and a library corner, each with the constraints that
+# sign-off reads for that mode (flow/eco.sh). With both corners in one
+# session the port budgets' reference pin differs from sign-off's: run 06's
+# shift-mode band inputs read 14.6 ps of hold there and -0.28 ps at sign-off.
+# Each session starts from the swaps of the sessions before it.
+set mode $::env(FLOW_ECO_MODE)
+set corner $::env(FLOW_ECO_CORNER)
+# The kit's sequential views are read in copies whose clock gates pass the
+# clock when held open (scripts/lib_views/icg_open.py), so that shift mode's
+# registers are timed.
+foreach lib [concat [expr {$corner eq "slow" ? $slow_libs : [kit_libs FF]}] $macro_libs] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set lib $build_dir/lib_views/[file tail $lib]
+  }
+  read_liberty $lib
 }
 read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
-# One session a mode, each with the constraints that sign-off reads for it.
-# Each session starts from the swaps of the sessions before it.
-set mode $::env(FLOW_ECO_MODE)
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,8 +62,7 @@ if {[info exists ::env(FLOW_ECO_FIRST)]} {
     -corner_cnt 1 -max_res 50 -coupling_threshold 0.1 -cc_model 12 -context_depth 5
   write_spef $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef $spef
 
 proc write_summary {file} {
   report_tns -max -digits 1 > $file
@@ -67,7 +75,7 @@ proc write_summary {file} {
   report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $file
   puts [exec cat $file]
 }
-write_summary $report_dir/eco_timing_before_$mode.txt
+write_summary $report_dir/eco_timing_before_${mode}_$corner.txt
 
 # Flavours, fastest first
 set flavours {SL L R}
@@ -135,17 +143,28 @@ proc setup_slack_through {inst} {
   return $worst
 }
 
-# Each loop stops at a few ps of slack, which covers the difference between
-# this two-corner session and sign-off's sessions of one corner each (run 06
-# read 0.0 ps here where sign-off read -0.28 ps).
+# Each loop stops at a few ps of slack, so that sign-off, which extracts
+# again, finds no miss.
 set setup_margin 4e-12
 set hold_margin 5e-12
 set faster 0
 set slower 0
 
+# Cells that the slow sessions found within 20 ps of a setup miss, which the
+# fast sessions leave alone
+set critical_file $build_dir/eco_setup_critical.txt
+set critical {}
+if {$corner eq "fast"} {
+  set listing [open $critical_file]
+  while {[gets $listing name] >= 0} {
+    dict set critical $name 1
+  }
+  close $listing
+}
+
 # Setup: every cell on each missing path one flavour faster, a round at a time
-for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+for {set round 0} {$round < 6 && $corner eq "slow"} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $ends]} {
     break
   }
@@ -175,7 +194,7 @@ for {set round 0} {$round < 6} {incr round} {
 # Hold: the cell on each missing path with the most setup slack one flavour
 # slower, a round at a time, where it keeps 20 ps of setup slack
 for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
   if {![llength $ends]} {
     break
   }
@@ -196,7 +215,13 @@ for {set round 0} {$round < 6} {incr round} {
       if {$flavour eq "R"} {
         continue
       }
-      set slack [setup_slack_through $inst]
+      if {$corner eq "slow"} {
+        set slack [setup_slack_through $inst]
+      } elseif {[dict exists $critical [$inst getName]]} {
+        continue
+      } else {
+        set slack 1.0
+      }
       if {$slack > $best_slack} {
         set best $inst
         set best_slack $slack
@@ -213,12 +238,33 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-write_summary $report_dir/eco_timing_after_$mode.txt
-set report [open $report_dir/eco_$mode.txt w]
+# Setup-critical cells of this mode
+if {$corner eq "slow"} {
+  set listing [open $critical_file a]
+  foreach inst [$block getInsts] {
+    if {![swappable $inst 1]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        # The property comes in the constraints' unit, ps.
+        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < 20} {
+          puts $listing [$inst getName]
+          break
+        }
+      }
+    }
+  }
+  close $listing
+}
+
+write_summary $report_dir/eco_timing_after_${mode}_$corner.txt
+set report [open $report_dir/eco_${mode}_$corner.txt w]
 puts $report "cells swapped to a faster flavour $faster"
 puts $report "cells swapped to a slower flavour $slower"
 close $report
-puts [exec cat $report_dir/eco_$mode.txt]
+puts [exec cat $report_dir/eco_${mode}_$corner.txt]
 
 # The swaps leave as a list, not as this database: the extraction rewrites
 # the wires' encoding in the database, and a database saved after it showed

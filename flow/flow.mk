@@ -147,7 +147,7 @@ flow-detail-route: flow-global-route
 # The swaps are found with extracted parasitics and applied to the routed
 # database in a session of their own.
 flow-eco: flow-detail-route
-	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/detail_route.odb flow/eco.tcl flow/eco.sh $(FLOW_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/detail_route.odb flow/eco.tcl flow/eco.sh scripts/lib_views/icg_open.py $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- flow/eco.sh "$(FLOW_OPENROAD)"
 	@$(FLOW_STAGE) eco_apply $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco_swaps.txt flow/eco_apply.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/eco_apply.tcl
