@@ -89,3 +89,30 @@ sim-rate-switch: flow-final
 
 sim-rate-switch-cases: flow-final
 	scripts/rate_switch/cases.sh $(FLOW_BUILD)/final.odb
+
+# Hand-off views from the routed database, and their read-back check
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(FLOW_BUILD)/final.odb
+VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
+OWN_CHECKS += views views-check views-cases
+
+.PHONY: views views-run views-check views-check-run views-cases views-cases-run
+
+views: flow-final flow-gds
+	@$(MAKE) --no-print-directory views-run
+
+views-run:
+	scripts/views/build.sh $(VIEWS_DIR) $(VIEWS_DB) $(VIEWS_GDS)
+
+views-check: views
+	@$(MAKE) --no-print-directory views-check-run
+
+views-check-run:
+	scripts/views/check.sh $(VIEWS_DIR) $(VIEWS_DIR)/check
+
+# Bad views, each with one pin removed, that the check must refuse
+views-cases: views
+	@$(MAKE) --no-print-directory views-cases-run
+
+views-cases-run:
+	scripts/views/cases.sh $(VIEWS_DIR)
