@@ -313,11 +313,23 @@ refresh_timing
 
 # Cells the floorplan placed
 # The clock switch's cells stand where the floorplan put them (FIRM), with
-# no room to grow, so repair must leave their sizes alone. Run 07's first
-# try upsized enable_b_reg into its synchroniser.
+# no room to grow, so each repair's resizing of them is undone before
+# legalization. Run 07's first try upsized enable_b_reg into its
+# synchroniser (DPL-0033), and dont_touch stops repair buffering their pins.
+set fixed_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setDoNotTouch 1
+    dict set fixed_masters [$inst getName] [$inst getMaster]
+  }
+}
+proc restore_fixed {} {
+  set block [ord::get_db_block]
+  dict for {name master} $::fixed_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      puts "cts: $name back to [$master getName]"
+    }
   }
 }
 
@@ -335,10 +347,12 @@ set hold_margin_ps 12
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 repair_timing -setup -setup_margin $tree_setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps
+restore_fixed
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps
+restore_fixed
 detailed_placement
 global_connect
 optimize_mirroring

@@ -35,12 +35,32 @@ proc write_summary {file} {
 }
 write_summary $report_dir/global_route_timing_before_repair.txt
 
+# The clock switch's cells stand where the floorplan put them (FIRM), so
+# each repair's resizing of them is undone before legalization.
+set fixed_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    dict set fixed_masters [$inst getName] [$inst getMaster]
+  }
+}
+proc restore_fixed {} {
+  set block [ord::get_db_block]
+  dict for {name master} $::fixed_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      puts "global_route: $name back to [$master getName]"
+    }
+  }
+}
+
 # Repair with routed parasitics
 # Each repair moves cells, so the moved nets are routed again before the
 # next reading.
 # Run 05 kept 5 ps of hold margin and missed by 2.7 ps at FF once routed.
 set hold_margin_ps 12
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+restore_fixed
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
@@ -48,6 +68,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $route_setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps
+restore_fixed
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
