@@ -1657,13 +1657,13 @@ module seille_hfb_tb;
       held_cycles++;
       checks_access++;
       if (!cfg_ack) begin
-        fail($sformatf("cfg_ack fell %0d cycles after the acknowledge of %s %03h while cfg_req was still high", k,
-                       we ? "a write to" : "a read of", addr));
+        fail($sformatf("cfg_ack fell %0d cycles after %s %03h was acknowledged, with cfg_req still high", k,
+                       we ? "the write to" : "the read of", addr));
         break;
       end
       if (cfg_rdata !== (we ? 32'h0 : rdata)) begin
-        fail($sformatf("cfg_rdata %08h, %0d cycles after the acknowledge of %s %03h, expected %08h as at the acknowledge",
-                       cfg_rdata, k, we ? "a write to" : "a read of", addr, we ? 32'h0 : rdata));
+        fail($sformatf("cfg_rdata %08h %0d cycles after %s %03h was acknowledged, expected %08h", cfg_rdata, k,
+                       we ? "the write to" : "the read of", addr, we ? 32'h0 : rdata));
         break;
       end
     end
@@ -3518,7 +3518,11 @@ module seille_hfb_tb;
     host_after_fall();
     target = edge_time(request) + 0.3;
     next_fall = real'(cfg_fall_ps) / 1000.0 + CFG_PERIOD;
-    if (target < next_fall + 2 * CFG_PERIOD) fail("bench: a timed write was scheduled too soon");
+    if (target < next_fall + 2 * CFG_PERIOD) begin
+      fail($sformatf("bench: a write timed for core edge %0d was scheduled too soon", request));
+      reg_write(addr, data);
+      return;
+    end
     shift = (target - next_fall) - CFG_PERIOD * $floor((target - next_fall) / CFG_PERIOD);
     cfg_shift_ns = shift;
     #(CFG_PERIOD + shift + 0.01);
@@ -3532,7 +3536,7 @@ module seille_hfb_tb;
     int offsets [4] = '{15, 23, 22, 16};
     int state;
     int band;
-    int lead;
+    int lead = 0;
     longint update;
     watchdog_ns = $realtime + 120000.0;
     $display("TEST late_reload: calibration on, the stream stopped after the correlated blocks and ",
@@ -3563,7 +3567,7 @@ module seille_hfb_tb;
       // Stream off once the correlated blocks and their outputs are in the snapshots
       write_at_edge(window_start + longint'(BLOCK_CLOCKS) * window_blocks + 20, ADDR_CONTROL, 32'h2);
       if (fall_observed_edge <= access_request_edge) fail("TVALID did not fall after the stream was disabled");
-      lead = int'(fall_observed_edge - 1 - access_request_edge);
+      else lead = int'(fall_observed_edge - 1 - access_request_edge);
 
       // Stream on, with its reload request in the chosen clock of the update block
       update = window_start + longint'(BLOCK_CLOCKS) * (window_blocks + 1);

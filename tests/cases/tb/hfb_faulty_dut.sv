@@ -31,6 +31,7 @@ module hfb_faulty_dut (
   string fault = "none";
   initial if (!$value$plusargs("fault=%s", fault)) fault = "none";
 
+  logic inner_req;
   logic [31:0] inner_tdata;
   logic inner_tvalid;
   logic inner_ack;
@@ -55,7 +56,7 @@ module hfb_faulty_dut (
     .m_axis_tvalid(inner_tvalid),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_n),
-    .cfg_req(cfg_req),
+    .cfg_req(inner_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
     .cfg_wdata(wdata_in),
@@ -115,6 +116,16 @@ module hfb_faulty_dut (
     clk_b_moved = 1'b0;
   end
 
+  // Cycles in which the host has held cfg_req after cfg_ack. held_repeat lowers a write request
+  // the design sees for two of them, so that it serves the access again, and keeps cfg_ack high.
+  int held = 0;
+  always @(posedge cfg_clk) held = (cfg_req && (inner_ack || held > 0)) ? held + 1 : 0;
+
+  always_comb begin
+    inner_req = cfg_req;
+    if (fault == "held_repeat" && cfg_we && held >= 3 && held < 5) inner_req = 1'b0;
+  end
+
   always_comb begin
     m_axis_tdata = inner_tdata;
     m_axis_tvalid = inner_tvalid;
@@ -141,6 +152,9 @@ module hfb_faulty_dut (
         if (cfg_req && cfg_we && cfg_addr == 10'h017 && cfg_wdata != 32'h0 && cfg_wdata != 32'h0280_0000)
           wdata_in = cfg_wdata + 32'd1;
       "rate_ack_early": if (rate_write && rate_b_edges == 2 && rate_b_quiet >= 4) cfg_ack = 1'b1;
+      "held_ack_drop": if (held == 3) cfg_ack = 1'b0;
+      "held_rdata": if (held == 3 && !cfg_we) cfg_rdata = inner_rdata ^ 32'h8000_0000;
+      "held_repeat": if (held > 0) cfg_ack = 1'b1;
       default: ;
     endcase
   end

@@ -48,6 +48,9 @@ step_write|workload|TAP_DATA|TDATA
 threshold_nudge|calibration|TAP_DATA|TDATA
 rate_ack_early|rate_switch|clk_b edges
 arith_expected|arith|arith record
+held_ack_drop|held_request|cfg_ack fell
+held_rdata|held_request|cfg_rdata
+held_repeat|held_request|TVALID 0, expected 1|register 001 reads|register 016 reads
 LIST
 if [ $status -eq 0 ]; then echo "FAULTS PASS"; else echo "FAULTS FAIL"; fi
 exit $status
