@@ -338,6 +338,12 @@ proc restore_fixed {} {
 # that clock arrivals are real.
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
+# The core runs on one PLL clock at a time, so a band word timed against one
+# PLL clock never meets a capture edge of the other. Those paths only limit
+# the band inputs' hold repair, which run 07's first try left at -1.2 ps in
+# shift mode because added delay broke them, so their setup is cut here.
+set_false_path -setup -from [get_clocks clk_a] -through [get_ports band*] -to [get_clocks clk_b]
+set_false_path -setup -from [get_clocks clk_b] -through [get_ports band*] -to [get_clocks clk_a]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
