@@ -110,12 +110,19 @@ core and over the macros' M4 supply pins, and M1 and M2 rails.
 Feed points
 ~~~~~~~~~~~
 
-.. admonition:: Placeholder
-
-   The feed-point model is being redesigned. This paragraph will give the
-   bump array that the block's IR analysis assumes (pitch per rail, pad
-   size, the pads that land on the block and the feed points on the M9
-   straps), and the run that uses it.
+The block's IR analysis assumes that the chip feeds it from bump pads on a
+50 um square array for each rail, with the VSS array 25 um across and 25 um
+up from the VDD array, and 16 um pads. A pad feeds the M9 straps of its net
+that pass under it, at three points 6 um apart on each, and only a pad that
+lies wholly on the die counts. Because the block may land anywhere on the
+array, the analysis takes its worst placement: the array offset at which the
+core point farthest from a pad of its own rail is farthest. On the block's
+die that is the VDD array's origin at (7.5, 7.5) um from the die's lower
+left corner, which lands 6 VDD pads and 12 VSS pads on the block and leaves
+a core point 78.3 um from the nearest VDD pad. A chip whose bumps are
+sparser than this, or whose pads miss the M9 straps, must check the block's
+drop again. ``scripts/bump_sources.tcl`` writes the feed points from a
+database.
 
 IR budget
 ~~~~~~~~~
@@ -399,8 +406,43 @@ and are estimates:
 Rebuilding the views
 --------------------
 
-.. admonition:: Placeholder
+``make views`` brings the flow up to date and writes every hand-off view
+into ``build/views/`` from the routed database and the flow's GDS. The
+parasitics are extracted once with the kit's rules. Each Liberty model is
+then written in an OpenROAD session of its own, one mode and one corner at a
+time, from a run-time copy of the mode's constraints without port drivers.
+The views are rebuilt only when the database, the GDS, the constraints or
+the view scripts change. On a database from elsewhere, ``make views-run
+VIEWS_DB=... VIEWS_GDS=... VIEWS_DIR=...`` builds them without running the
+flow.
 
-   The scripts that write the hand-off views are being written. This section
-   will give the command and the output of each view (GDS, LEF, Liberty,
-   gate netlist, SPEF and SDC) and the run that made them.
+``make views-check`` reads every view back with the tool that uses it. The
+LEF and Liberty are read by OpenROAD, the netlists by Yosys, and the SPEF by
+OpenSTA on the netlist. It fails when a view's ports differ from the
+netlist's or a view cannot be read. ``make views-cases`` shows it refusing
+three views that each lack one pin. ``make signoff`` runs all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``seille_hfb.gds``
+     - layout with fill cells
+   * - ``seille_hfb.lef``
+     - abstract, obstructions on M1 to M8, supply pins on M9
+   * - ``seille_hfb_MODE_CORNER.lib``
+     - timing models: full_span and alt_rate at SS and FF, scan_shift at SS
+   * - ``seille_hfb.v``, ``seille_hfb_lvs.v``
+     - netlist for simulation, and netlist with supplies and physical cells
+       for LVS
+   * - ``seille_hfb_ss.spef``, ``seille_hfb_ff.spef``
+     - extracted parasitics (the kit's rules hold one RC corner, so both are
+       the same extraction)
+   * - ``sdc/``
+     - each mode's constraints as sign-off reads them
+   * - ``port_budgets.txt``
+     - port budgets that the models imply, against the specification's
+
+The LEF blocks M8 as well as M1 to M7, because the block's own M8 straps lie
+there. Its Liberty models give VDD and VSS as plain input pins.
