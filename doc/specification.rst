@@ -650,8 +650,8 @@ points 6 um apart, and only a pad that lies wholly on the die counts. The
 block may be placed anywhere on the array, so the feed points are taken at
 the block's worst placement: the array offset, searched in 2.5 um steps,
 at which the core point farthest from a pad of its own rail is farthest.
-Both rails get the same treatment. On the run 07 die this leaves VDD with
-fewer pads than VSS (see the run record "Run 07: power grid"), and the IR
+Both rails get the same treatment. On the die of run 08 this leaves VDD with
+fewer pads than VSS (run record "Run 07: power grid, feed points and SRAM power"), and the IR
 figures are those of that placement. scripts/bump_sources.tcl writes the
 points into the sign-off configuration.
 

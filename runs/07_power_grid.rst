@@ -97,7 +97,7 @@ as they were. The feed points follow the specification's integration
 assumption (section "Power grid"): a 50 um bump array for each rail, the VSS
 array 25 um across and up from VDD's, 16 um pads, and the block at its worst
 placement on the array. Run 06's points had given VDD 12 pads and VSS 9 by
-a different rule for each rail. On run 07's die the worst placement is the
+a different rule for each rail. On the die of run 08 the worst placement is the
 VDD array origin at (7.5, 7.5) um, with 6 VDD pads and 12 VSS pads and a
 core point 78.3 um from the nearest VDD pad.
 
