@@ -820,14 +820,23 @@ module seille_hfb_tb;
 
   realtime last_edge_time = 0;
 
+  // Band words taken by the core. A test that follows the stream while it is off clears this,
+  // and names the edge from which words are taken again.
+  bit stream_taking = 1'b1;
+  longint taking_from = -1;
+
   task automatic core_capture();
     int index;
     edge_count++;
     last_edge_time = $realtime;
+    if (taking_from >= 0 && edge_count >= taking_from) begin
+      stream_taking = 1'b1;
+      taking_from = -1;
+    end
     index = history_index(edge_count);
     for (int b = 0; b < 4; b++) begin
       history_word[index][b] = band_data[b];
-      history_valid[index][b] = band_valid[b];
+      history_valid[index][b] = band_valid[b] & stream_taking;
     end
     if (edge_count == impulse_launch_edge + 1) probe_capture_edge = edge_count;
     cal_boundary(edge_count);
@@ -1258,7 +1267,7 @@ module seille_hfb_tb;
       changed = 1'b0;
       for (int p = 0; p < 2; p++)
         for (int t = 0; t < 4; t++) if (active_taps[window_band][p][t] != previous[p][t]) changed = 1'b1;
-      if (changed && !swap_watch) begin
+      if (changed && !swap_watch && tvalid_state == STREAM_ON) begin
         swap_watch = 1'b1;
         swap_word = e;
         swap_band = window_band;
@@ -1377,7 +1386,8 @@ module seille_hfb_tb;
     for (int t = 0; t < TAPS; t++) begin
       m = 4 * address + window_in_use - d - t;
       if (m >= 0) begin
-        sample = history_word[history_index(first + (m >> 2))][window_band][12*(m & 3) +: 12];
+        sample = history_valid[history_index(first + (m >> 2))][window_band] ?
+                 history_word[history_index(first + (m >> 2))][window_band][12*(m & 3) +: 12] : 12'sh0;
         sign = shift_sign(core_register[ADDR_CAL_SHIFT[7:0]][window_band], m);
         for (int p = 0; p < 2; p++) correlation[p][t] += correlation_term(y[p], sample, sign);
       end
@@ -1495,6 +1505,10 @@ module seille_hfb_tb;
     cal_mode = CAL_IDLE;
   endfunction
 
+  // Clocks from a request to the core's register update, for writes timed by write_at_edge. A tap
+  // write then reaches its memory pins one clock after that update.
+  int access_lead = -1;
+
   function automatic void tap_write_begin();
     logic [31:0] select;
     select = core_register[ADDR_TAP_SELECT[7:0]];
@@ -1503,7 +1517,7 @@ module seille_hfb_tb;
     tap_write_phase = int'(select[8]);
     tap_write_band = int'(select[11:10]);
     tap_write_value = {core_register[ADDR_TAP_DATA_HIGH[7:0]], core_register[ADDR_TAP_DATA_LOW[7:0]]};
-    tap_write_request = edge_count;
+    tap_write_request = (access_lead >= 0) ? edge_count + access_lead + 1 : edge_count;
     tap_write_met_read = 1'b0;
     tap_write_met_write_back = 1'b0;
     tap_write_after_read = cal_mode == CAL_RUN && tap_write_band == window_band && tap_write_state == window_state &&
@@ -1535,6 +1549,7 @@ module seille_hfb_tb;
     r = lms_read_edge();
     w = lms_write_edge();
     lms_orig = lms_result[p];
+    if (access_lead >= 0) ack = tap_write_request;
     case_a = tap_write_met_read && tap_write_request <= r;
     case_b = (tap_write_met_read || tap_write_after_read) && tap_write_request < w && ack >= r;
     case_c = tap_write_met_write_back && ack >= w;
@@ -1976,6 +1991,9 @@ module seille_hfb_tb;
   // Stream and calibration side of register writes
 
   bit reload_from_enable = 1'b0;
+
+  // A test that knows when the stream stops and starts can follow windows on a stopped stream
+  bit follow_quiet_calibration = 1'b0;
   bit stream_off_in_window = 1'b0;
 
   function automatic void start_reload(input int state);
@@ -2028,7 +2046,7 @@ module seille_hfb_tb;
       stream_off_in_window = 1'b0;
     end
     if (control_cal_off) drop_begin();
-    if (control_cal_on && !value[0]) begin
+    if (control_cal_on && !value[0] && !follow_quiet_calibration) begin
       // Windows run on a disabled stream, where every output is zero and no tap moves
       control_cal_on = 1'b0;
       cal_mode = CAL_LOST;
@@ -3585,6 +3603,75 @@ module seille_hfb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run part: shadow taps across a core reset
+
+  task automatic test_reset_shadow();
+    int lead = 0;
+    int swaps;
+    longint update;
+    longint request;
+    watchdog_ns = $realtime + 60000.0;
+    $display("TEST reset_shadow: a core reset after a reload of state 9, then calibration of state 0 ",
+             "on a stopped stream, a tap write between the LMS read and write-back of band 0 phase 1, ",
+             "and the stream enabled inside the first correlated block of band 1. The outputs of that ",
+             "block, computed with the shadow taps that the reset left, set band 1's update: its ",
+             "written-back entries and every TVALID and TDATA after its swap against the model.");
+    power_up();
+    clear_status();
+    load_state(0);
+    load_state(9);
+    configure(0, align_packed(1, 1, 1, 1), 9);
+    reg_write(ADDR_CAL_STATE, 9);
+    enable_stream(1'b0);
+
+    // Clocks from a CONTROL request to its effect, from the fall of TVALID
+    wait_edges(100);
+    write_at_edge(edge_count + 120, ADDR_CONTROL, 32'h0);
+    if (fall_observed_edge <= access_request_edge) fail("TVALID did not fall after the stream was disabled");
+    else lead = int'(fall_observed_edge - 1 - access_request_edge);
+
+    // Core reset. CAL_STATE keeps its reset value 0, since a write to it would reload.
+    core_reset_pulse();
+    stream_taking = 1'b0;
+    wait_port_out_of_reset();
+    clear_status();
+    phase_state = PHASE_LOCKED;
+    configure(0, align_packed(1, 1, 1, 1), 9);
+    reg_write(ADDR_CAL_BLOCKS, 1);
+    reg_write(ADDR_CAL_STEP, 64);
+
+    // Calibration alone, with a tap write that drops the shadow load of band 0 phase 1
+    follow_quiet_calibration = 1'b1;
+    wait_block_offset(20);
+    reg_write(ADDR_CONTROL, 32'h2);
+    expect_true(cal_mode == CAL_RUN && window_band == 0, "calibration window did not start");
+    reg_write(ADDR_TAP_SELECT, tap_select_word(0, 1, 0));
+    reg_write(ADDR_TAP_DATA_LOW, $urandom);
+    reg_write(ADDR_TAP_DATA_HIGH, $urandom);
+    update = window_start + longint'(BLOCK_CLOCKS) * (window_blocks + 1);
+    access_lead = lead;
+    write_at_edge(update + 19 - lead, ADDR_TAP_COMMAND, 32'h2);
+    access_lead = -1;
+
+    // Stream on in block 0 of band 1's window
+    wait_until_edge(window_start + WINDOW_CLOCKS + 8);
+    expect_true(cal_mode == CAL_RUN && window_band == 1, "calibration lost its window");
+    request = window_start + 120 - lead;
+    taking_from = request + lead + 1;
+    write_at_edge(request, ADDR_CONTROL, 32'h3);
+    wait_stream_on();
+    follow_quiet_calibration = 1'b0;
+
+    // Band 1's update and swap
+    swaps = swap_seen_count;
+    wait_until_edge(lms_write_edge() + 40);
+    tap_check_entry(1, 0, 0);
+    tap_check_entry(1, 1, 0);
+    wait_until_edge(window_start + WINDOW_CLOCKS + 300);
+    expect_true(swap_seen_count > swaps, "the tap swap of band 1 was not seen");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin : main
@@ -3610,7 +3697,11 @@ module seille_hfb_tb;
       end
       "switch_resets": test_switch_resets();
       "held_request": test_held_request();
-      "late_reload": test_late_reload();
+      "late_reload": begin
+        test_late_reload();
+        test_reset_shadow();
+      end
+      "reset_shadow": test_reset_shadow();
       "registers": test_registers();
       "scan": test_scan();
       "arith": test_arith();

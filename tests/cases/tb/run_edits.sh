@@ -39,6 +39,7 @@ while IFS='|' read -r edit target test pattern; do
 done <<'LIST'
 late_reload_lost|rtl/hfb_tap_bank.sv|late_reload|TVALID still low
 reload_during_write_back|rtl/hfb_lms.sv|late_reload|TDATA
+reload_waiting_reset|rtl/hfb_tap_bank.sv|late_reload|TAP_DATA|TDATA
 LIST
 if [ $status -eq 0 ]; then echo "EDITS PASS"; else echo "EDITS FAIL"; fi
 exit $status
