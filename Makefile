@@ -31,6 +31,18 @@ model-check:
 	python3 model/hfb_model.py --self-test
 	python3 model/check_pkg.py
 
+# Equivalence proof of the surviving control mutant by 4-step induction, then a mutant that
+# changes an output, which the proof must refuse with a trace (so its base case runs 8 steps)
+.PHONY: proofs bench-cases
+proofs:
+	tests/proofs/run.sh lms_read_priority lms tests/proofs/lms_read_priority.sed LMS_READ_PRIORITY
+	PROOF_DEPTH=8 tests/proofs/run.sh tap_done_early lms tests/cases/proof_tap_done_early.sed none expect-fail
+
+# The bench's bad inputs: faults planted at the ports, and edited copies of the RTL
+bench-cases:
+	sh tests/cases/tb/run_faults.sh
+	sh tests/cases/tb/run_edits.sh
+
 # Constraints and taps on the placed database
 # The database is taken after scan stitching, because the functional modes'
 # exceptions on the scan ports match no path before the chains exist.
