@@ -3613,13 +3613,27 @@ module seille_hfb_tb;
     watchdog_ns = $realtime + 60000.0;
     $display("TEST reset_shadow: a core reset after a reload of state 9, then calibration of state 0 ",
              "on a stopped stream, a tap write between the LMS read and write-back of band 0 phase 1, ",
-             "and the stream enabled inside the first correlated block of band 1. The outputs of that ",
-             "block, computed with the shadow taps that the reset left, set band 1's update: its ",
-             "written-back entries and every TVALID and TDATA after its swap against the model.");
+             "and the stream enabled inside the first correlated block of band 1, whose samples are ",
+             "band 0's. The outputs of that block, computed with the band 0 taps that the reset left ",
+             "in the shadow set, set the signs of band 1's update: its written-back entries and every ",
+             "TVALID and TDATA after its swap against the model.");
     power_up();
     clear_status();
     load_state(0);
     load_state(9);
+
+    // Band 1 sees band 0's samples, and band 0's phase 1 taps are large and of opposite signs in
+    // states 9 and 0, so the sign of band 1's phase 1 correlation follows the band 0 taps in use
+    for (int a = 0; a < 256; a++) begin
+      periodic_word[0][a] = random_word();
+      periodic_word[1][a] = periodic_word[0][a];
+    end
+    band_pattern[0] = BAND_PERIODIC;
+    band_pattern[1] = BAND_PERIODIC;
+    tap_write_entry(0, 1, 9, {4{16'h7000}});
+    tap_write_entry(0, 1, 0, {4{16'h9000}});
+    tap_write_entry(1, 0, 0, {4{16'h0100}});
+    tap_write_entry(1, 1, 0, {4{16'h0100}});
     configure(0, align_packed(1, 1, 1, 1), 9);
     reg_write(ADDR_CAL_STATE, 9);
     enable_stream(1'b0);
@@ -3669,6 +3683,8 @@ module seille_hfb_tb;
     tap_check_entry(1, 1, 0);
     wait_until_edge(window_start + WINDOW_CLOCKS + 300);
     expect_true(swap_seen_count > swaps, "the tap swap of band 1 was not seen");
+    band_pattern[0] = BAND_RANDOM;
+    band_pattern[1] = BAND_RANDOM;
   endtask
 
   // ------------------------------------------------------------------
