@@ -161,7 +161,7 @@ if {$stitched != $scan_flops} {
 set reported {}
 set report [open $::env(SIM_REPORT)]
 foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\d+)\s+(core|cfg)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> chain tree flops first last]} {
+  if {[regexp {^(\d+)\s+(core|cfg)\s+(\d+)\s+(?:[0-9.]+\s+)?(\S+)\s+(\S+)$} $line -> chain tree flops first last]} {
     dict set reported $chain [list $flops $first $last]
   }
 }

@@ -1,5 +1,6 @@
 # Bad input for scripts/check_scan_chains.tcl: the second flop of chain 0
-# moves to the front of chain 1.
+# moves to the front of chain 1, twice, which leaves the two chains three
+# flops apart whichever of them was the longer.
 set block [ord::get_db_block]
 proc port_net {name} {
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -22,13 +23,15 @@ proc next_flop {net} {
   }
   error "no SI pin behind [$net getName]"
 }
-set first [next_flop [port_net {scan_in[0]}]]
-set moved [next_flop [[$first findITerm QN] getNet]]
-set third [next_flop [[$moved findITerm QN] getNet]]
-[$third findITerm SI] disconnect
-[$third findITerm SI] connect [[$first findITerm QN] getNet]
-set head [next_flop [port_net {scan_in[1]}]]
-[$head findITerm SI] disconnect
-[$head findITerm SI] connect [[$moved findITerm QN] getNet]
-[$moved findITerm SI] disconnect
-[$moved findITerm SI] connect [port_net {scan_in[1]}]
+for {set step 0} {$step < 2} {incr step} {
+  set first [next_flop [port_net {scan_in[0]}]]
+  set moved [next_flop [[$first findITerm QN] getNet]]
+  set third [next_flop [[$moved findITerm QN] getNet]]
+  [$third findITerm SI] disconnect
+  [$third findITerm SI] connect [[$first findITerm QN] getNet]
+  set head [next_flop [port_net {scan_in[1]}]]
+  [$head findITerm SI] disconnect
+  [$head findITerm SI] connect [[$moved findITerm QN] getNet]
+  [$moved findITerm SI] disconnect
+  [$moved findITerm SI] connect [port_net {scan_in[1]}]
+}
