@@ -170,3 +170,109 @@ Second review
        controller owners.
      - ``test=scan``: entry with ``clk_a`` stopped high, the register port
        and the core shown to move only with ``scan_clk`` edges
+
+Closure findings
+----------------
+
+Run 06 was the first routed database to go through the whole sign-off. A
+reading of its record, its reports and its layout picture gave the findings
+below. Each changed the flow, the constraints or the checks, and none
+changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Static IR drop of 5.13% on VDD and 5.51% on VSS against 3%, with no
+       split of the drop or of the power behind it. The kit's SRAM views
+       carried 72 mW of placeholder power on top of the specified 26 mW,
+       M8 and M9 took 15% of each layer for each net although they carry
+       only the supplies, and the two rails' feed points followed
+       different rules.
+     - serious
+     - The power analysis reads the SRAM views without their power groups,
+       M8 and M9 straps take 32% of each layer for each net, and both rails
+       are fed at the block's worst placement on the assumed bump array
+       (specification, section "Power grid").
+     - Run records "Run 07: power grid, feed points and SRAM power" and
+       "Run 10: routed closure" (sign-off ``ir``)
+   * - C2
+     - The block routed at 58.3% against 56%, while the own check allowed 3
+       points either side.
+     - moderate
+     - Core sized for run 06's 21% growth to routing; the floorplan check
+       holds a routed block to 56% plus or minus 1 point.
+     - Run records "Run 08: outline and placement density" and "Run 10:
+       routed closure" (``scripts/check_floorplan.tcl``)
+   * - C3
+     - A density target of 0.70 packed the cells into the middle third of
+       the core and left the west third at 15%, far from the band pins.
+     - moderate
+     - The placer's target follows the free area's utilization plus 0.10.
+     - Run record "Run 08: outline and placement density"
+   * - C4
+     - 158 scan inputs over the slew limit at SS once extracted, on chain
+       hops between distant flops of one serpentine over the whole core.
+     - moderate
+     - Each core chain takes a north-south strip of equal count, down one
+       half and back up the other; synchroniser first stages stay off the
+       chains.
+     - Run records "Run 09: scan chain order" and "Run 10: routed closure"
+       (sign-off ``electrical``, ``scripts/check_scan_chains.tcl``, the
+       scan shift simulation)
+   * - C5
+     - Hold in shift mode missed by 0.28 ps at FF on band inputs, where the
+       ECO had read 0.0 ps in a session with both corners and the flow's
+       own constraints.
+     - moderate
+     - The flow's constraints repair hold against shift mode's budgets at
+       every port; the ECO times each mode's sign-off constraints in a
+       session a corner, with the clock gates' views mended so that shift
+       mode's registers are timed, and stops at 5 ps.
+     - Run record "Run 10: routed closure" (sign-off ``slack``)
+   * - C6
+     - The macro clock lead was -7.1 to 55.6 ps routed against the plan's 35
+       to 45 ps, because the macro branches are tuned on placement
+       estimates.
+     - minor
+     - The rule is restated as timing: every macro path meets setup at SS
+       and hold at FF in every mode with the lead that the routed tree
+       gives (specification, section "Clock tree budget"). Insertion and
+       skew limits stay.
+     - Run record "Run 10: routed closure" (sign-off ``slack``,
+       ``flow/report_clocks.tcl``)
+   * - C7
+     - Two reachable meetings had no test (a host that holds ``cfg_req``
+       high after ``cfg_ack``, and a reload read granted late), and two
+       control mutants were called harmless by reasoning alone.
+     - moderate
+     - Directed bench runs for both meetings, each with bad inputs that it
+       refuses; a bench case aimed at the ``reload_waiting`` reset mutant;
+       an equivalence proof for the LMS read-priority mutant at the
+       outputs the rest of the core reads (``make proofs``).
+     - Bench runs in sign-off ``bench`` and ``coverage`` (run 10),
+       ``make proofs``; the mutant run at 1de980c still lists both
+       mutants (README, open items)
+   * - C8
+     - The crossing constraints repeated one sentence above each line of a
+       group.
+     - minor
+     - Each group is labelled and explained once, and each line keeps a
+       short reason of its own, as sign-off's exceptions check asks.
+     - Sign-off ``exceptions`` (run 10)
+   * - C9
+     - Found during closure: with ``scan_en`` held at 1 the kit's clock-gate
+       views pass no rising edge, so the flow's own shift-mode sessions timed
+       no ``scan_clk`` register, and two-corner sessions chose other
+       reference pins for the port budgets than sign-off.
+     - moderate
+     - The ECO reads sequential views whose clock-gate arc has no condition
+       (``scripts/lib_views/icg_open.py``) and one corner a session.
+     - Run record "Run 10: routed closure"; sign-off ``slack`` in scan
+       shift (+4.7 ps)

@@ -155,3 +155,90 @@ left out. Metastability is only a late resolution. Offsets other than the 10
 per corner in the table were not run, and the select's own crossing from
 ``cfg_clk`` is only stepped through by the requests. Scan entry and the
 sequencer's hold and acknowledge are outside the cone.
+
+On run 10's routed database
+---------------------------
+
+``make signoff`` ran the same check on run 10's routed database (``build/flow/final.odb``, commit 1de980c) in 68 s with both corners' sessions side by side, and it passed. The shortest phase at the switch output is 474.8 ps at SS and 486.1 ps at FF, and the new clock reaches the flops within 5.00 ``clk_b`` cycles. The table and listings below are the check's own ``record.rst``.
+
+======  ============  =========  ========  =======  ======  ======  ====  ======
+corner  direction     offset ps  note      high ps  low ps  cycles  meta  result
+======  ============  =========  ========  =======  ======  ======  ====  ======
+SS      clk_a->clk_b  0.0        spread    525.2    474.8   4.88    2     pass
+SS      clk_b->clk_a  0.0        spread    525.2    474.8   4.79    0     pass
+SS      clk_a->clk_b  4.9        window b  525.2    474.8   4.89    2     pass
+SS      clk_b->clk_a  4.9        window b  525.2    474.8   4.79    0     pass
+SS      clk_a->clk_b  156.2      spread    525.2    474.8   4.85    0     pass
+SS      clk_b->clk_a  156.2      spread    525.2    474.8   4.79    0     pass
+SS      clk_a->clk_b  177.4      window a  525.2    474.8   4.87    0     pass
+SS      clk_b->clk_a  177.4      window a  525.2    474.8   4.83    3     pass
+SS      clk_a->clk_b  312.5      spread    525.2    474.8   4.82    0     pass
+SS      clk_b->clk_a  312.5      spread    525.2    474.8   4.83    1     pass
+SS      clk_a->clk_b  468.8      spread    525.2    474.8   4.94    0     pass
+SS      clk_b->clk_a  468.8      spread    525.2    474.8   4.67    0     pass
+SS      clk_a->clk_b  625.0      spread    525.2    474.8   4.91    0     pass
+SS      clk_b->clk_a  625.0      spread    525.2    474.8   4.67    0     pass
+SS      clk_a->clk_b  781.2      spread    525.2    474.8   4.88    0     pass
+SS      clk_b->clk_a  781.2      spread    525.2    474.8   4.71    0     pass
+SS      clk_a->clk_b  937.5      spread    525.2    474.8   5.00    0     pass
+SS      clk_b->clk_a  937.5      spread    525.2    474.8   4.71    0     pass
+SS      clk_a->clk_b  1093.8     spread    525.2    474.8   4.76    0     pass
+SS      clk_b->clk_a  1093.8     spread    525.2    474.8   4.75    0     pass
+FF      clk_a->clk_b  0.0        spread    513.8    486.1   4.72    0     pass
+FF      clk_b->clk_a  0.0        spread    513.8    486.1   4.33    0     pass
+FF      clk_a->clk_b  79.6       window a  513.8    486.1   4.78    0     pass
+FF      clk_b->clk_a  79.6       window a  513.8    486.1   4.37    2     pass
+FF      clk_a->clk_b  137.3      window b  513.8    486.1   4.83    2     pass
+FF      clk_b->clk_a  137.3      window b  513.8    486.1   4.37    0     pass
+FF      clk_a->clk_b  156.2      spread    513.8    486.1   4.68    0     pass
+FF      clk_b->clk_a  156.2      spread    513.8    486.1   4.37    1     pass
+FF      clk_a->clk_b  312.5      spread    513.8    486.1   4.81    0     pass
+FF      clk_b->clk_a  312.5      spread    513.8    486.1   4.37    0     pass
+FF      clk_a->clk_b  468.8      spread    513.8    486.1   4.36    0     pass
+FF      clk_b->clk_a  468.8      spread    513.8    486.1   4.41    0     pass
+FF      clk_a->clk_b  625.0      spread    513.8    486.1   4.48    0     pass
+FF      clk_b->clk_a  625.0      spread    513.8    486.1   4.66    0     pass
+FF      clk_a->clk_b  781.2      spread    513.8    486.1   4.50    0     pass
+FF      clk_b->clk_a  781.2      spread    513.8    486.1   4.24    0     pass
+FF      clk_a->clk_b  937.5      spread    513.8    486.1   4.63    0     pass
+FF      clk_b->clk_a  937.5      spread    513.8    486.1   4.28    0     pass
+FF      clk_a->clk_b  1093.8     spread    513.8    486.1   4.75    0     pass
+FF      clk_b->clk_a  1093.8     spread    513.8    486.1   4.33    0     pass
+======  ============  =========  ========  =======  ======  ======  ====  ======
+
+SS, offset 0 ps, request 0, clk_a to clk_b, select changes at 70.492 ns:
+
+.. code-block:: text
+
+    time ps     clk_a     clk_b    select  enable_a  enable_b      root
+        0.0         0         0         1         1         0         0
+       85.8         1         1         1         1         0         1
+      611.0         0         1         1         1         0         0
+     1085.8         1         0         1         1         0         1
+     1611.0         0         1         1         1         0         0
+     2085.8         1         0         1         1         0         1
+     2200.1         1         0         1         0         0         1
+     2611.0         0         1         1         0         0         0
+     3938.9         0         1         1         0         1         0
+     5085.6         1         1         1         0         1         1
+     5736.5         0         0         1         0         1         0
+     6335.6         1         1         1         0         1         1
+
+SS, offset 0 ps, request 1, clk_b to clk_a, select changes at 110.763 ns:
+
+.. code-block:: text
+
+    time ps     clk_a     clk_b    select  enable_a  enable_b      root
+        0.0         1         1         0         0         1         1
+      466.0         0         0         0         0         1         0
+     1065.1         1         1         0         0         1         1
+     1716.0         0         0         0         0         1         0
+     2315.1         0         1         0         0         1         1
+     2427.5         0         1         0         0         0         1
+     2966.0         1         0         0         0         0         0
+     3920.0         1         1         0         1         0         0
+     4815.3         1         1         0         1         0         1
+     5340.5         0         1         0         1         0         0
+     5815.3         1         0         0         1         0         1
+
+Verdict: RATE_SWITCH PASS, run time 68 s.

@@ -89,6 +89,51 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 31,079
+   * - 07 power grid, feed points and SRAM power (study on run 06)
+     - 91fce7c
+     - grid analysis on run 06's tree database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,079
+   * - 08 outline and placement density (two placements)
+     - fb970cd
+     - detailed placement
+     - 0 (+5.3)
+     - 0
+     - 
+     - 
+     - 
+     - 32,315
+   * - 09 scan chain order
+     - 5c59d2e
+     - scan stitching
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,315
+   * - 10 routed closure and full sign-off
+     - 1de980c
+     - GDS, signoff run, own checks
+     - +21.8
+     - 0
+     - +4.7 (scan shift, FF)
+     - 0
+     - 0
+     - 32,315
+   * - 11 rate switch at spread phase offsets
+     - 0e330df (run 06), 1de980c (run 10)
+     - simulation on the routed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.
