@@ -117,6 +117,17 @@ growth, in a run of its own, and the row ``utilization`` in
 The own checks ``sim-scan-shift`` and ``flow-scan-cases`` failed in this
 run on two faults of their own: the scan shift simulation did not read the
 stitching report's new hop column, and the unbalanced-chain bad input left
-the chains balanced with this run's lengths. Both were fixed (commit
-after 1de980c) and rerun on this run's database; the figures are in the
-README.
+the chains balanced with this run's lengths. Both were fixed in 14cf24d and
+rerun alone on this run's database. The scan shift simulation then passed
+(16 chains, 1,464 shift cycles, 13,760 bits compared, none wrong), and
+``make flow-scan-cases`` and ``make sim-scan-shift-cases`` refused their
+bad inputs.
+
+.. code-block:: text
+
+   signoff: failed: signoff flow-check-final flow-scan-cases sim-scan-shift
+   FAIL utilization  54.7% routed (cells 9116 um2, macros 8567 um2, core 32315 um2), allowed 55% to 57%
+   SIGNOFF FAIL seille_hfb (not signed off): 25 passed; failed: ir, slack, electrical
+   ir:         nothing fails under the pending row seille_hfb:ir: remove the row
+   slack:      nothing fails under the pending row seille_hfb:slack:hold/scan_shift/FF: remove the row
+   electrical: nothing fails under the pending row seille_hfb:electrical:slew/*: remove the row

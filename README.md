@@ -89,8 +89,9 @@ Open (each miss is in `signoff/pending` with its figure):
 - In run 10's `make signoff`, the scan shift simulation and the
   unbalanced-chain bad input failed on faults of their own (a report column
   and a bad input that the new chain lengths left balanced). Both were fixed
-  after 1de980c and rerun on run 10's database (run record "Run 10: routed
-  closure").
+  in 14cf24d and rerun alone on run 10's database, where the scan shift
+  simulation passes (16 chains, 13,760 bits) and both chain bad inputs are
+  refused; a whole `make signoff` with the fixes has not been run.
 - Release 1.0 is not cut. Its run, `make signoff` from a fresh clone with an
   empty build folder, has not been made; run 10's `make signoff` ran on a
   clean checkout of 1de980c with the flow's stages built earlier from the
