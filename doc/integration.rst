@@ -7,19 +7,21 @@ One layout serves the three modes (full span on ``clk_a``, alternate rate on
 it. The behaviour at the ports and registers is in the Seille-HFB interface
 specification and the design behind it in the Seille-HFB specification.
 
-Unless stated otherwise, the figures come from run 06, the second routed
-database (run record "Run 06"). That database is not signed off, and
-the misses that concern the chip are named where they arise.
+Unless stated otherwise, the figures come from run 10, the third routed
+database (run record "Run 10: routed closure"), on commit 1de980c. That
+database passes every check of the sign-off command and misses one own
+target (a routed utilization of 54.7% against 56% plus or minus 1 point),
+so it is not signed off.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its origin at the south-west corner. Inside
-it the block uses M1 to M7 for signals (M2 to M7 are routed in run 06) and
+it the block uses M1 to M7 for signals (M2 to M7 are routed in run 10) and
 M8 and M9 for its supply straps, on which the chip's grid lands. The south
 edge carries no pin.
 
-.. list-table:: Outline (run 06)
+.. list-table:: Outline (run 10)
    :header-rows: 1
 
    * - Item
@@ -27,57 +29,57 @@ edge carries no pin.
      - Area (um2)
      - Origin (um)
    * - Die
-     - 162.00 x 201.42
-     - 32,630
+     - 165.19 x 205.20
+     - 33,896
      - (0.00, 0.00)
    * - Core
-     - 157.68 x 197.10
-     - 31,079
+     - 160.87 x 200.88
+     - 32,315
      - (2.16, 2.16)
 
 Pins are on M4 on the west and east edges and on M5 on the north edge. A
 position is the centre of the pin along its edge, measured from the die's
 south-west corner, so it is a y value on the west and east edges and an x
 value on the north edge. Every bus is placed as one group, and the closest
-pins are 0.096 um apart (run 06).
+pins are 0.096 um apart (run 10).
 
 =====  ====  =====  =========  =======  ============
 Edge   Pins  Layer  From (um)  To (um)  Closest (um)
 =====  ====  =====  =========  =======  ============
-west   199   M4     45.324     156.108  0.096
-north  114   M5     105.324    135.180  0.096
-east   33    M4     99.180     102.252  0.096
+west   199   M4     46.188     158.988  0.096
+north  114   M5     106.860    136.812  0.096
+east   33    M4     101.100    104.172  0.096
 =====  ====  =====  =========  =======  ============
 
 =====  ==================  =========  ====  =====  =========  =======
 Edge   Port                Direction  Pins  Layer  From (um)  To (um)
 =====  ==================  =========  ====  =====  =========  =======
-west   band0_data[47:0]    input      48    M4     45.324     49.932
-west   band0_valid         input      1     M4     47.148     47.148
-west   band1_data[47:0]    input      48    M4     93.036     97.644
-west   band1_valid         input      1     M4     94.860     94.860
-west   clk_b               input      1     M4     100.620    100.620
-west   core_rst_n          input      1     M4     100.716    100.716
-west   clk_a               input      1     M4     100.812    100.812
-west   band2_data[47:0]    input      48    M4     103.788    108.396
-west   band2_valid         input      1     M4     108.300    108.300
-west   band3_data[47:0]    input      48    M4     151.500    156.108
-west   band3_valid         input      1     M4     156.012    156.012
-north  cfg_rdata[31:0]     output     32    M5     105.324    112.812
-north  cfg_clk             input      1     M5     105.708    105.708
-north  cfg_addr[9:0]       input      10    M5     105.804    106.668
-north  cfg_ack             output     1     M5     106.764    106.764
-north  cfg_req             input      1     M5     109.452    109.452
-north  cfg_rst_n           input      1     M5     109.548    109.548
-north  cfg_wdata[31:0]     input      32    M5     109.644    112.620
-north  cfg_we              input      1     M5     112.716    112.716
-north  scan_out[15:0]      output     16    M5     126.060    127.788
-north  scan_clk            input      1     M5     127.500    127.500
-north  scan_en             input      1     M5     127.596    127.596
-north  scan_mode           input      1     M5     127.692    127.692
-north  scan_in[15:0]       input      16    M5     133.740    135.180
-east   m_axis_tdata[31:0]  output     32    M4     99.180     102.252
-east   m_axis_tvalid       output     1     M4     99.948     99.948
+west   band0_data[47:0]    input      48    M4     46.188     50.796
+west   band0_valid         input      1     M4     48.012     48.012
+west   band1_data[47:0]    input      48    M4     94.956     99.564
+west   band1_valid         input      1     M4     96.780     96.780
+west   clk_b               input      1     M4     102.540    102.540
+west   core_rst_n          input      1     M4     102.636    102.636
+west   clk_a               input      1     M4     102.732    102.732
+west   band2_data[47:0]    input      48    M4     105.612    110.220
+west   band2_valid         input      1     M4     110.124    110.124
+west   band3_data[47:0]    input      48    M4     154.380    158.988
+west   band3_valid         input      1     M4     158.892    158.892
+north  cfg_rdata[31:0]     output     32    M5     106.860    114.348
+north  cfg_clk             input      1     M5     107.340    107.340
+north  cfg_addr[9:0]       input      10    M5     107.436    108.300
+north  cfg_ack             output     1     M5     108.396    108.396
+north  cfg_req             input      1     M5     110.988    110.988
+north  cfg_rst_n           input      1     M5     111.084    111.084
+north  cfg_wdata[31:0]     input      32    M5     111.180    114.156
+north  cfg_we              input      1     M5     114.252    114.252
+north  scan_out[15:0]      output     16    M5     127.692    129.420
+north  scan_clk            input      1     M5     129.132    129.132
+north  scan_en             input      1     M5     129.228    129.228
+north  scan_mode           input      1     M5     129.324    129.324
+north  scan_in[15:0]       input      16    M5     135.372    136.812
+east   m_axis_tdata[31:0]  output     32    M4     101.100    104.172
+east   m_axis_tvalid       output     1     M4     101.868    101.868
 =====  ==================  =========  ====  =====  =========  =======
 
 The band lanes run from south to north in the order of their pins, and the
@@ -99,11 +101,11 @@ the die:
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
-VSS  M9     vertical   15      1.600       7.560       158.760    10.800      2.151 to 200.060
-VDD  M9     vertical   14      1.600       9.560       149.960    10.800      2.151 to 199.269
+VSS  M9     vertical   29      1.800       3.560       160.360    5.600       2.151 to 203.049
+VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 203.049
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 
-First and last are the x positions of the straps' centre lines (run 06).
+First and last are the x positions of the straps' centre lines (run 10).
 Below M9 the grid has M8 straps, small M7 landings, M5 and M6 straps over the
 core and over the macros' M4 supply pins, and M1 and M2 rails.
 
@@ -133,10 +135,9 @@ the block's share of the chip's budget. The drops of the bumps, the package
 and the chip's own grid above M9 add to it, so the chip must fit them into
 its remaining share.
 
-Run 06 missed the block's share, with 5.13% (35.9 mV) on VDD and 5.51%
-(38.6 mV) on VSS, worst at the tap memory in the south-east corner, with the
-feed points of that run. Those figures rest on the SRAM power estimates
-below and will change with the feed-point model.
+Run 10's sign-off read 1.85% (12.9 mV) on VDD and 1.28% (9.0 mV) on VSS
+with the feed points above, which leaves the chip 1.15 points of the 3% on
+VDD. Those figures rest on the SRAM power estimates below.
 
 Clocks
 ------
@@ -173,13 +174,13 @@ Clocks
 The two PLL clocks meet in the clock switch at the core's centre, which
 drives one tree for the core. The insertion delay below is the latest
 arrival at any sink of that tree (flops and macro clock pins), with the
-mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 06's final
+mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 10's final
 database with extracted parasitics. The port-register column is the mean
 arrival at the registers behind the ports, midway between early and late,
-as run 06's sign-off computes it. This is the reference of every port
+as run 10's sign-off computes it. This is the reference of every port
 budget below.
 
-.. list-table:: Core clock arrivals from the pin (run 06)
+.. list-table:: Core clock arrivals from the pin (run 10)
    :header-rows: 1
 
    * - Clock
@@ -190,53 +191,53 @@ budget below.
      - Skew (ps)
    * - ``clk_a``
      - SS
-     - 331.3
-     - 313.6
-     - 293.1
-     - 73.3
+     - 321.1
+     - 303.2
+     - 283.5
+     - 62.2
    * - ``clk_a``
      - TT
      - 
      - 
-     - 220.1
+     - 215.4
      - 
    * - ``clk_a``
      - FF
-     - 231.8
-     - 192.9
-     - 180.8
-     - 69.3
+     - 203.3
+     - 190.4
+     - 178.5
+     - 35.5
    * - ``clk_b``
      - SS
-     - 330.1
-     - 312.4
-     - 291.9
-     - 73.3
+     - 321.0
+     - 303.0
+     - 283.5
+     - 62.2
    * - ``clk_b``
      - TT
      - 
      - 
-     - 219.4
+     - 215.5
      - 
    * - ``clk_b``
      - FF
-     - 231.4
-     - 192.5
-     - 180.4
-     - 69.3
+     - 203.4
+     - 190.5
+     - 178.7
+     - 35.5
 
 The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
-both functional modes. At FF the latest sink is a macro clock pin, so the
-insertion stands 23.5 ps above the latest flop. The register port's
-registers see ``cfg_clk`` 113.8 ps after the pin at SS, 84.1 ps at TT and
-68.1 ps at FF, and in scan shift the port registers see ``scan_clk``
-362.4 ps, 275.9 ps and 229.6 ps after it (run 06's sign-off).
+both functional modes. The register port's registers see ``cfg_clk``
+114.9 ps after the pin at SS, 85.1 ps at TT and 69.0 ps at FF, and in scan
+shift the port registers see ``scan_clk`` 339.0 ps, 258.7 ps and 215.0 ps
+after it (run 10's sign-off).
 
-With ideal 50% PLL clocks the shortest phase at the switch output is 474.5 ps
-at SS and 485.5 ps at FF (run record "Run 11"). The limit is 450 ps, so duty
-cycle error and jitter at the PLL pins must stay within 24.5 ps at SS, or
-within 14.1 ps against that run's estimate of the shortest phase with 5% OCV
-on the switch path (464.1 ps).
+With ideal 50% PLL clocks the shortest phase at the switch output is 474.8 ps
+at SS and 486.1 ps at FF on run 10's database (run record "Run 11: rate
+switch at spread phase offsets, run 06's database", section on run 10). The
+limit is 450 ps, so duty cycle error and jitter at the PLL pins must stay
+within 24.8 ps at SS. On run 06's database the same check read 474.5 ps, and
+that record's estimate with 5% OCV on the switch path left 14.1 ps.
 
 Port budgets
 ------------
@@ -293,11 +294,10 @@ modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
 live value. They keep a bound of one ``scan_clk`` period, and their hold
 checks are cut. ``scan_mode`` must be static in every mode.
 
-Run 06's sign-off met every budget but one. Hold in scan shift at FF misses
-by 0.28 ps on two band inputs (``band1_data[18]`` to its input register), a
-listed miss. In the functional modes the worst hold slack is +5.2 ps at FF on
-the same input, and the worst output setup slack is +172.4 ps at SS in full
-span.
+Run 10's sign-off met every budget. The worst hold slack is +4.7 ps at FF in
+scan shift and +6.3 ps at FF in the functional modes, where the band inputs
+are the tight spot: the timing models of ``make views`` leave them 34.2 ps
+of hold margin at FF against the budget of 0.
 
 Scan
 ----
@@ -305,9 +305,10 @@ Scan
 Scan shift runs at 100 MHz on ``scan_clk`` with ``scan_mode`` and
 ``scan_en`` high. There are 16 chains, each from ``scan_in[n]`` to
 ``scan_out[n]``: chains 0 to 14 hold 603 or 604 core flops each and chain 15
-holds the register port's 100 flops (run 06). The scan flops have an
+holds the register port's 94 flops (run 10). The scan flops have an
 inverted output only, so every chain inverts at every flop. The four flops
-of the clock switch run on the PLL clocks and are on no chain.
+of the clock switch run on the PLL clocks and are on no chain, and neither
+are the synchronisers' first stages.
 
 Scan entry must keep this order, because an ICG latch is transparent only
 while its clock is low, and a PLL clock that stops high holds the core clock
@@ -395,12 +396,13 @@ and are estimates:
 
 * every timing path that touches a macro, with the macros' own delays
   derated by 10% either way in every corner,
-* the macro clock lead (-7.1 to 55.6 ps at SS in run 06) and the hold at the
+* the macro clock lead (18.6 to 44.3 ps at SS in run 10) and the hold at the
   macro inputs,
-* the power, 136.5 mW at TT on the workload in run 06's sign-off, of which
-  98.3 mW is in the macros, taken from their views and the requirements'
-  figures of 1.6 mW per 256x64, 1.0 mW per 256x32 and 1.4 mW per two-port
-  128x64 macro,
+* the power, 61.0 mW at TT on the workload in run 10's sign-off, of which
+  26.1 mW is in the macros, at the requirements' figures of 1.6 mW per
+  256x64, 1.0 mW per 256x32 and 1.4 mW per two-port 128x64 macro (the
+  power analysis reads the kit's SRAM views without their placeholder power
+  figures),
 * the IR drop above, which uses that power.
 
 Rebuilding the views
