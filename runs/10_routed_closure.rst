@@ -8,7 +8,8 @@ date from the same files. The RTL was not changed. Sign-off's run ended in
 SIGNOFF FAIL with 25 checks passed and three failed, and each of the three
 failed only because a row of ``signoff/pending`` had nothing left under it:
 IR drop, scan-hop slew and shift-mode hold all pass. Those rows are now
-removed, so the same run would end in SIGNOFF PASS.
+removed, and ``signoff run --only slack,electrical,ir`` on the same database
+then passed all three (54, 19 and 3 items).
 
 Changes since run 06
 --------------------

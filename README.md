@@ -16,7 +16,8 @@ The design is not signed off. Run 10, the third routed database, went
 through `make signoff SIGNOFF_RUN_ARGS=--record` on commit 1de980c. The
 sign-off command's only failures were three rows of `signoff/pending` under
 which nothing failed any more (IR drop, scan-hop slew and shift-mode hold),
-and those rows are now removed. One own check misses: the routed block
+and those rows are now removed (`signoff run --only slack,electrical,ir`
+then passed all three on the same database). One own check misses: the routed block
 stands at 54.7% utilization against 56% plus or minus 1 point. Figures
 below come from run 10 on commit 1de980c unless the row names another run.
 
