@@ -9,7 +9,7 @@ SIGNOFF FAIL with 25 checks passed and three failed, and each of the three
 failed only because a row of ``signoff/pending`` had nothing left under it:
 IR drop, scan-hop slew and shift-mode hold all pass. Those rows are now
 removed, and ``signoff run --only slack,electrical,ir`` on the same database
-then passed all three (54, 19 and 3 items).
+then passed all three (54, 19 and 2 items).
 
 Changes since run 06
 --------------------
