@@ -1667,18 +1667,21 @@ module seille_hfb_tb;
 
   // The port lowers cfg_ack only after the request falls, and read data stays valid while cfg_ack is high
   task automatic hold_after_ack(input bit we, input logic [9:0] addr, input logic [31:0] rdata);
+    string access;
+    if (we) access = "the write to";
+    else access = "the read of";
     for (int k = 1; k <= request_hold && !host_abort; k++) begin
       host_edge();
       held_cycles++;
       checks_access++;
       if (!cfg_ack) begin
         fail($sformatf("cfg_ack fell %0d cycles after %s %03h was acknowledged, with cfg_req still high", k,
-                       we ? "the write to" : "the read of", addr));
+                       access, addr));
         break;
       end
       if (cfg_rdata !== (we ? 32'h0 : rdata)) begin
         fail($sformatf("cfg_rdata %08h %0d cycles after %s %03h was acknowledged, expected %08h", cfg_rdata, k,
-                       we ? "the write to" : "the read of", addr, we ? 32'h0 : rdata));
+                       access, addr, we ? 32'h0 : rdata));
         break;
       end
     end
