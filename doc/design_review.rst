@@ -147,7 +147,8 @@ Second review
        sequence, the core steps are skipped, the switch completes and the
        write is acknowledged.
      - ``test=rate_switch`` (RATE write while the core is in reset) and
-       ``test=switch_resets`` (a core reset in each cycle of the sequence)
+       ``test=rate_switch`` (after its switches, a core reset, a cfg reset and
+       both in each cycle of the sequence)
    * - S4
      - TVALID could rise a few clocks after the stream enable, before the
        reloaded taps had been swapped in, so words were computed with stale
@@ -159,7 +160,9 @@ Second review
      - ``test=core_reset``, ``test=registers`` and ``test=cal_meetings``:
        the first valid word after a stream enable or state change is the
        word at block address 0 and is checked against the selected state's
-       taps
+       taps; ``test=late_reload``: reload requests in the clocks of the LMS
+       read and write-back, with the first valid word at block address 0
+       using the written taps
    * - S5
      - A PLL clock that stops high keeps its ICG open, so the OR3 output
        stays high and ``scan_clk`` never reaches the core.
@@ -253,12 +256,13 @@ changed the RTL.
        control mutants were called harmless by reasoning alone.
      - moderate
      - Directed bench runs for both meetings, each with bad inputs that it
-       refuses; a bench case aimed at the ``reload_waiting`` reset mutant;
-       an equivalence proof for the LMS read-priority mutant at the
-       outputs the rest of the core reads (``make proofs``).
-     - Bench runs in sign-off ``bench`` and ``coverage`` (run 10),
-       ``make proofs``; the mutant run at 1de980c still lists both
-       mutants (README, open items)
+       refuses (``make bench-cases``); ``test=late_reload`` also catches
+       the ``reload_waiting`` reset mutant; an equivalence proof for the
+       LMS read-priority mutant at the outputs the rest of the core reads
+       (``make proofs``).
+     - ``test=held_request`` and ``test=late_reload`` in sign-off ``bench``
+       and ``coverage`` (run 10), ``make mutants`` at 8113dfa (19 of 20 in
+       control, the survivor proved equal by ``make proofs``)
    * - C8
      - The crossing constraints repeated one sentence above each line of a
        group.

@@ -64,7 +64,9 @@ Closed:
   own self-test and a cross-check between the two.
 - Full-size RTL at TAPS = 4 (`rtl/`, frozen) and a testbench written from the
   specification (`tb/`), with coverage in CI. Directed runs now cover a host
-  that holds `cfg_req` high after `cfg_ack` and a reload read granted late.
+  that holds `cfg_req` high after `cfg_ack` (`test=held_request`) and a
+  reload read granted late (`test=late_reload`); `test=both_resets` and
+  `test=switch_resets` run inside `test=core_reset` and `test=rate_switch`.
 - Our own flow from synthesis to GDS (`flow/`) with the run 10 fixes: SRAM
   power at the estimates, M8 and M9 straps for the IR limit, feed points at
   the block's worst placement on the bump array, the core sized for routing,
@@ -101,11 +103,24 @@ Open (each miss is in `signoff/pending` with its figure):
   signal at one slice, and calibration drives designed taps away (run 02).
   No fix exists within the requirements as written; this needs the
   customer's decision. The interface specification tells the host.
-- Mutants: in run 10, the LMS read's priority over a reload (`hfb_lms`)
-  survives and is shown equivalent at the core's outputs by a proof
-  (`make proofs`, k-induction with z3); the reset value of `reload_waiting`
-  (`hfb_tap_bank`) survived at 1de980c, and a later bench change aims at it
-  whose mutant run has not been made yet.
+- One surviving control mutant, the LMS read's priority over a reload in
+  the same clock (`hfb_lms`). `make proofs` proves it equal to the design
+  at every output that the rest of the core reads (taps while `taps_ready`
+  is high), by 4-step induction with z3 in about 5 minutes, so it stays
+  listed with that proof. The only path the proof leaves is a core reset in
+  the one clock between the two copies' shadow loads, whose state the
+  specification does not fix. The `reload_waiting` reset mutant, which
+  survived in run 10's sign-off at 1de980c, is caught by `test=late_reload`
+  from 8113dfa on (`make mutants`: 19 of 20 in control); the whole sign-off
+  has not been rerun with it.
+- Coverage is 99.2% of lines and 97.6% of branches. The five lines and
+  branches left are unreachable: the sequencer's `default` state, the last
+  `else` of the two clock-gated register banks and the settings case
+  `default` in `hfb_core_regs`, and `else if (window_end)` in `hfb_lms`.
+- The specification does not say in words that a held request is served
+  once, nor that a core reset leaves the shadow taps alone; the bench checks
+  both as read from the interface specification's handshake and the tap
+  memory sections.
 - The integration rule for scan entry (Specification, section "Scan entry")
   still needs the agreement of the PLL and test-controller owners.
 
