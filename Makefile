@@ -106,7 +106,7 @@ sim-rate-switch-cases: flow-final
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(FLOW_BUILD)/final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
-OWN_CHECKS += views views-check views-cases
+OWN_CHECKS += views views-check views-cases proofs bench-cases
 
 .PHONY: views views-run views-check views-check-run views-cases views-cases-run
 

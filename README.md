@@ -80,8 +80,10 @@ Closed:
   recorded from that run.
 - Own checks of `make signoff`, each with a bad input that it refuses: chain
   trace, clock-tree targets, the four-state Icarus run, the scan shift
-  simulation, the rate-switch simulation, and the hand-off views (`make
-  views`, `make views-check`).
+  simulation, the rate-switch simulation, the hand-off views (`make
+  views`, `make views-check`), the mutant proof (`make proofs`, about 5
+  minutes) and the bench's bad inputs (`make bench-cases`). The last two
+  joined `make signoff` after run 10 and ran alone.
 
 Open (each miss is in `signoff/pending` with its figure):
 
