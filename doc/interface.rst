@@ -166,8 +166,10 @@ The port uses a 4-phase handshake on ``cfg_clk``. The host raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them
 stable. The port raises ``cfg_ack`` when the access is done, with
 ``cfg_rdata`` valid for a read. The host then lowers ``cfg_req``, and the port
-lowers ``cfg_ack`` in the next clock or later. A new request may start once
-``cfg_ack`` is low. ``cfg_rdata`` is zero except while ``cfg_ack`` is high
+lowers ``cfg_ack`` in the next clock or later. A request is served once
+however long the host holds ``cfg_req`` high after ``cfg_ack``: the port keeps
+``cfg_ack`` high and starts no new access until ``cfg_req`` has been low. A
+new request may start once ``cfg_ack`` is low. ``cfg_rdata`` is zero except while ``cfg_ack`` is high
 after a read.
 
 Accesses to the port's own registers complete in 2 ``cfg_clk`` cycles.

@@ -430,7 +430,10 @@ block counter, the snapshot control, the correlator, the LMS unit and the
 core registers. The stream and calibration enables reset to off, so TVALID
 stays low until the host has restored the settings and enabled the stream.
 Tap memory contents stay as they were, because their write enables are held
-off during the reset. The core clock stays where it is, since the converters
+off during the reset. The active and shadow tap sets carry no reset either,
+so the core reset leaves them as they were; a reload that was pending is
+cancelled, and the host's next stream enable reloads the shadow sets from the
+memories. The core clock stays where it is, since the converters
 keep sending on that clock. The register port sets the sticky status bit
 CORE_RESET_SEEN. While the core is in reset the port completes every
 core-register access at once, without effect, returns zero and sets the
@@ -483,7 +486,9 @@ STATUS, RATE) are answered by the port. Core registers are reached through a
 4-phase handshake: the command (write flag, address, data) is held in port
 flops, a request level crosses to the core through two flops, the core does
 the access and returns an acknowledge level through two flops, with read data
-held stable behind it. Either reset returns both sides to idle.
+held stable behind it. A request is served once, however long the host holds
+``cfg_req`` high after ``cfg_ack``; the next access starts only after
+``cfg_req`` has been low. Either reset returns both sides to idle.
 
 Rate switch
 -----------

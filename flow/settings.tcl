@@ -51,8 +51,9 @@ set target_utilization 0.56
 set utilization_tolerance 0.01
 # The core is sized for the routed block. In run 06 the standard cells grew
 # 21% from the synthesized netlist (scan flops counted) to routing, and the
-# block routed at 58.3% on a core sized with 12%.
-set cell_growth 0.21
+# block routed at 58.3% on a core sized with 12%. Run 10, placed at the free
+# area's density, grew 15.5% and routed at 54.7% on a core sized with 21%.
+set cell_growth 0.155
 set aspect_ratio 1.25
 set die_margin 2.16
 set site_name asap7sc7p5t

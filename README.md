@@ -119,10 +119,6 @@ Open (each miss is in `signoff/pending` with its figure):
   branches left are unreachable: the sequencer's `default` state, the last
   `else` of the two clock-gated register banks and the settings case
   `default` in `hfb_core_regs`, and `else if (window_end)` in `hfb_lms`.
-- The specification does not say in words that a held request is served
-  once, nor that a core reset leaves the shadow taps alone; the bench checks
-  both as read from the interface specification's handshake and the tap
-  memory sections.
 - The integration rule for scan entry (Specification, section "Scan entry")
   still needs the agreement of the PLL and test-controller owners.
 
