@@ -209,10 +209,12 @@ changed the RTL.
      - The block routed at 58.3% against 56%, while the own check allowed 3
        points either side.
      - moderate
-     - Core sized for run 06's 21% growth to routing; the floorplan check
+     - Core sized for the growth to routing, first run 06's 21% (run 10
+       then routed at 54.7%), then run 10's 15.5%; the floorplan check
        holds a routed block to 56% plus or minus 1 point.
-     - Run records "Run 08: outline and placement density" and "Run 10:
-       routed closure" (``scripts/check_floorplan.tcl``)
+     - Run records "Run 08: outline and placement density", "Run 10:
+       routed closure" and "Run 12: release run" (56.2% routed,
+       ``scripts/check_floorplan.tcl``)
    * - C3
      - A density target of 0.70 packed the cells into the middle third of
        the core and left the west third at 15%, far from the band pins.
@@ -261,15 +263,16 @@ changed the RTL.
        LMS read-priority mutant at the outputs the rest of the core reads
        (``make proofs``).
      - ``test=held_request`` and ``test=late_reload`` in sign-off ``bench``
-       and ``coverage`` (run 10), ``make mutants`` at 8113dfa (19 of 20 in
-       control, the survivor proved equal by ``make proofs``)
+       and ``coverage``; sign-off ``mutants`` in run 12 (19 of 20 in
+       control, the survivor proved equal by ``make proofs`` in the same
+       ``make signoff``)
    * - C8
      - The crossing constraints repeated one sentence above each line of a
        group.
      - minor
      - Each group is labelled and explained once, and each line keeps a
        short reason of its own, as sign-off's exceptions check asks.
-     - Sign-off ``exceptions`` (run 10)
+     - Sign-off ``exceptions`` (runs 10 and 12)
    * - C9
      - Found during closure: with ``scan_en`` held at 1 the kit's clock-gate
        views pass no rising edge, so the flow's own shift-mode sessions timed
@@ -278,5 +281,6 @@ changed the RTL.
      - moderate
      - The ECO reads sequential views whose clock-gate arc has no condition
        (``scripts/lib_views/icg_open.py``) and one corner a session.
-     - Run record "Run 10: routed closure"; sign-off ``slack`` in scan
-       shift (+4.7 ps)
+     - Run records "Run 10: routed closure" and "Run 12: release run";
+       sign-off ``slack`` in scan shift (+4.7 ps in run 10, +4.8 ps in
+       run 12)

@@ -7,21 +7,21 @@ One layout serves the three modes (full span on ``clk_a``, alternate rate on
 it. The behaviour at the ports and registers is in the Seille-HFB interface
 specification and the design behind it in the Seille-HFB specification.
 
-Unless stated otherwise, the figures come from run 10, the third routed
-database (run record "Run 10: routed closure"), on commit 1de980c. That
-database passes every check of the sign-off command and misses one own
-target (a routed utilization of 54.7% against 56% plus or minus 1 point),
-so it is not signed off.
+Unless stated otherwise, the figures come from run 12, release 1.0's run
+(run record "Run 12: release run"): ``make signoff`` on a fresh clone of
+commit 8888913 with an empty build folder. That database passes every check
+of the sign-off command (SIGNOFF PASS, also with ``--release``) and every
+own check.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its origin at the south-west corner. Inside
-it the block uses M1 to M7 for signals (M2 to M7 are routed in run 10) and
+it the block uses M1 to M7 for signals (M2 to M7 are routed in run 12) and
 M8 and M9 for its supply straps, on which the chip's grid lands. The south
 edge carries no pin.
 
-.. list-table:: Outline (run 10)
+.. list-table:: Outline (run 12)
    :header-rows: 1
 
    * - Item
@@ -29,57 +29,57 @@ edge carries no pin.
      - Area (um2)
      - Origin (um)
    * - Die
-     - 165.19 x 205.20
-     - 33,896
+     - 163.24 x 202.77
+     - 33,101
      - (0.00, 0.00)
    * - Core
-     - 160.87 x 200.88
-     - 32,315
+     - 158.92 x 198.45
+     - 31,538
      - (2.16, 2.16)
 
 Pins are on M4 on the west and east edges and on M5 on the north edge. A
 position is the centre of the pin along its edge, measured from the die's
 south-west corner, so it is a y value on the west and east edges and an x
 value on the north edge. Every bus is placed as one group, and the closest
-pins are 0.096 um apart (run 10).
+pins are 0.096 um apart (run 12).
 
 =====  ====  =====  =========  =======  ============
 Edge   Pins  Layer  From (um)  To (um)  Closest (um)
 =====  ====  =====  =========  =======  ============
-west   199   M4     46.188     158.988  0.096
-north  114   M5     106.860    136.812  0.096
-east   33    M4     101.100    104.172  0.096
+west   199   M4     45.612     157.164  0.096
+north  114   M5     105.900    135.852  0.096
+east   33    M4     99.852     102.924  0.096
 =====  ====  =====  =========  =======  ============
 
 =====  ==================  =========  ====  =====  =========  =======
 Edge   Port                Direction  Pins  Layer  From (um)  To (um)
 =====  ==================  =========  ====  =====  =========  =======
-west   band0_data[47:0]    input      48    M4     46.188     50.796
-west   band0_valid         input      1     M4     48.012     48.012
-west   band1_data[47:0]    input      48    M4     94.956     99.564
-west   band1_valid         input      1     M4     96.780     96.780
-west   clk_b               input      1     M4     102.540    102.540
-west   core_rst_n          input      1     M4     102.636    102.636
-west   clk_a               input      1     M4     102.732    102.732
-west   band2_data[47:0]    input      48    M4     105.612    110.220
-west   band2_valid         input      1     M4     110.124    110.124
-west   band3_data[47:0]    input      48    M4     154.380    158.988
-west   band3_valid         input      1     M4     158.892    158.892
-north  cfg_rdata[31:0]     output     32    M5     106.860    114.348
-north  cfg_clk             input      1     M5     107.340    107.340
-north  cfg_addr[9:0]       input      10    M5     107.436    108.300
-north  cfg_ack             output     1     M5     108.396    108.396
-north  cfg_req             input      1     M5     110.988    110.988
-north  cfg_rst_n           input      1     M5     111.084    111.084
-north  cfg_wdata[31:0]     input      32    M5     111.180    114.156
-north  cfg_we              input      1     M5     114.252    114.252
-north  scan_out[15:0]      output     16    M5     127.692    129.420
-north  scan_clk            input      1     M5     129.132    129.132
-north  scan_en             input      1     M5     129.228    129.228
-north  scan_mode           input      1     M5     129.324    129.324
-north  scan_in[15:0]       input      16    M5     135.372    136.812
-east   m_axis_tdata[31:0]  output     32    M4     101.100    104.172
-east   m_axis_tvalid       output     1     M4     101.868    101.868
+west   band0_data[47:0]    input      48    M4     45.612     50.220
+west   band0_valid         input      1     M4     47.436     47.436
+west   band1_data[47:0]    input      48    M4     93.708     98.316
+west   band1_valid         input      1     M4     95.532     95.532
+west   clk_b               input      1     M4     101.292    101.292
+west   core_rst_n          input      1     M4     101.388    101.388
+west   clk_a               input      1     M4     101.484    101.484
+west   band2_data[47:0]    input      48    M4     104.460    109.068
+west   band2_valid         input      1     M4     108.972    108.972
+west   band3_data[47:0]    input      48    M4     152.556    157.164
+west   band3_valid         input      1     M4     157.068    157.068
+north  cfg_rdata[31:0]     output     32    M5     105.900    113.388
+north  cfg_clk             input      1     M5     106.380    106.380
+north  cfg_addr[9:0]       input      10    M5     106.476    107.340
+north  cfg_ack             output     1     M5     107.436    107.436
+north  cfg_req             input      1     M5     110.028    110.028
+north  cfg_rst_n           input      1     M5     110.124    110.124
+north  cfg_wdata[31:0]     input      32    M5     110.220    113.196
+north  cfg_we              input      1     M5     113.292    113.292
+north  scan_out[15:0]      output     16    M5     126.732    128.460
+north  scan_clk            input      1     M5     128.172    128.172
+north  scan_en             input      1     M5     128.268    128.268
+north  scan_mode           input      1     M5     128.364    128.364
+north  scan_in[15:0]       input      16    M5     134.412    135.852
+east   m_axis_tdata[31:0]  output     32    M4     99.852     102.924
+east   m_axis_tvalid       output     1     M4     100.620    100.620
 =====  ==================  =========  ====  =====  =========  =======
 
 The band lanes run from south to north in the order of their pins, and the
@@ -101,11 +101,11 @@ the die:
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
-VSS  M9     vertical   29      1.800       3.560       160.360    5.600       2.151 to 203.049
-VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 203.049
+VSS  M9     vertical   29      1.800       3.560       160.360    5.600       2.151 to 200.619
+VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 200.619
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 
-First and last are the x positions of the straps' centre lines (run 10).
+First and last are the x positions of the straps' centre lines (run 12).
 Below M9 the grid has M8 straps, small M7 landings, M5 and M6 straps over the
 core and over the macros' M4 supply pins, and M1 and M2 rails.
 
@@ -135,8 +135,8 @@ the block's share of the chip's budget. The drops of the bumps, the package
 and the chip's own grid above M9 add to it, so the chip must fit them into
 its remaining share.
 
-Run 10's sign-off read 1.85% (12.9 mV) on VDD and 1.28% (9.0 mV) on VSS
-with the feed points above, which leaves the chip 1.15 points of the 3% on
+Run 12's sign-off read 1.81% (12.6 mV) on VDD and 0.93% (6.5 mV) on VSS
+with the feed points above, which leaves the chip 1.19 points of the 3% on
 VDD. Those figures rest on the SRAM power estimates below.
 
 Clocks
@@ -174,13 +174,13 @@ Clocks
 The two PLL clocks meet in the clock switch at the core's centre, which
 drives one tree for the core. The insertion delay below is the latest
 arrival at any sink of that tree (flops and macro clock pins), with the
-mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 10's final
+mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 12's final
 database with extracted parasitics. The port-register column is the mean
 arrival at the registers behind the ports, midway between early and late,
-as run 10's sign-off computes it. This is the reference of every port
+as run 12's sign-off computes it. This is the reference of every port
 budget below.
 
-.. list-table:: Core clock arrivals from the pin (run 10)
+.. list-table:: Core clock arrivals from the pin (run 12)
    :header-rows: 1
 
    * - Clock
@@ -191,53 +191,55 @@ budget below.
      - Skew (ps)
    * - ``clk_a``
      - SS
-     - 321.1
-     - 303.2
-     - 283.5
-     - 62.2
+     - 340.1
+     - 315.7
+     - 295.1
+     - 65.8
    * - ``clk_a``
      - TT
      - 
      - 
-     - 215.4
+     - 223.8
      - 
    * - ``clk_a``
      - FF
-     - 203.3
-     - 190.4
-     - 178.5
-     - 35.5
+     - 217.3
+     - 197.8
+     - 185.4
+     - 46.8
    * - ``clk_b``
      - SS
-     - 321.0
-     - 303.0
-     - 283.5
-     - 62.2
+     - 337.5
+     - 313.1
+     - 292.6
+     - 65.8
    * - ``clk_b``
      - TT
      - 
      - 
-     - 215.5
+     - 222.4
      - 
    * - ``clk_b``
      - FF
-     - 203.4
-     - 190.5
-     - 178.7
-     - 35.5
+     - 216.2
+     - 196.8
+     - 184.4
+     - 46.8
 
 The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
-both functional modes. The register port's registers see ``cfg_clk``
-114.9 ps after the pin at SS, 85.1 ps at TT and 69.0 ps at FF, and in scan
-shift the port registers see ``scan_clk`` 339.0 ps, 258.7 ps and 215.0 ps
-after it (run 10's sign-off).
+both functional modes; the insertion at SS leaves 9.9 ps to its limit. The
+register port's registers see ``cfg_clk`` 125.9 ps after the pin at SS,
+92.9 ps at TT and 75.3 ps at FF, and in scan shift the port registers see
+``scan_clk`` 345.8 ps, 264.0 ps and 219.6 ps after it (run 12's sign-off).
 
-With ideal 50% PLL clocks the shortest phase at the switch output is 474.8 ps
-at SS and 486.1 ps at FF on run 10's database (run record "Run 11: rate
-switch at spread phase offsets, run 06's database", section on run 10). The
-limit is 450 ps, so duty cycle error and jitter at the PLL pins must stay
-within 24.8 ps at SS. On run 06's database the same check read 474.5 ps, and
-that record's estimate with 5% OCV on the switch path left 14.1 ps.
+With ideal 50% PLL clocks the shortest phase at the switch output is 474.9 ps
+at SS and 486.0 ps at FF on run 12's database (``make sim-rate-switch``
+inside run 12's ``make signoff``). The limit is 450 ps, so duty cycle error
+and jitter at the PLL pins must stay within 24.9 ps at SS. The same check's
+estimate with 5% OCV on the switch path, which it prints and does not
+judge, is 465.5 ps at SS, which leaves 15.5 ps. The record of this
+simulation at spread phase offsets on earlier databases is run record "Run
+11: rate switch at spread phase offsets, run 06's database".
 
 Port budgets
 ------------
@@ -294,10 +296,15 @@ modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
 live value. They keep a bound of one ``scan_clk`` period, and their hold
 checks are cut. ``scan_mode`` must be static in every mode.
 
-Run 10's sign-off met every budget. The worst hold slack is +4.7 ps at FF in
-scan shift and +6.3 ps at FF in the functional modes, where the band inputs
-are the tight spot: the timing models of ``make views`` leave them 34.2 ps
-of hold margin at FF against the budget of 0.
+Run 12's sign-off met every budget. The worst hold slack is +4.8 ps at FF in
+scan shift and +5.5 ps at FF in the functional modes, where the band inputs
+are the tight spot: the timing models of ``make views`` leave them 34.6 ps
+of hold margin at FF against the budget of 0, and the smallest setup margin
+is 255.8 ps on the stream outputs at SS (``build/views/port_budgets.txt``,
+run 12). Hold inside the block is timed with the block alone; flat timing
+at the top, with the chip's own parasitics and clock arrival, may read a
+few picoseconds less, so the top should check hold on the block's registers
+flat or with these margins in mind.
 
 Scan
 ----
@@ -305,7 +312,7 @@ Scan
 Scan shift runs at 100 MHz on ``scan_clk`` with ``scan_mode`` and
 ``scan_en`` high. There are 16 chains, each from ``scan_in[n]`` to
 ``scan_out[n]``: chains 0 to 14 hold 603 or 604 core flops each and chain 15
-holds the register port's 94 flops (run 10). The scan flops have an
+holds the register port's 94 flops (run 12). The scan flops have an
 inverted output only, so every chain inverts at every flop. The four flops
 of the clock switch run on the PLL clocks and are on no chain, and neither
 are the synchronisers' first stages.
@@ -383,9 +390,9 @@ moving the clock, so the stream must be enabled again after it too. A RATE
 write during a core reset completes the switch and is acknowledged, and a
 cfg reset during a switch lets it complete with the new select kept.
 
-In run 11 the new clock reached the flops within 4.99 ``clk_b`` cycles of
+In run 12 the new clock reached the flops within 5.00 ``clk_b`` cycles of
 the select's change (limit 8), switching both ways at 10 phase offsets per
-corner. The register port's own steps (the hold handshake and the status
+corner, at SS and FF. The register port's own steps (the hold handshake and the status
 synchronisers on ``cfg_clk``) add to that before the acknowledge.
 
 Estimates
@@ -396,9 +403,10 @@ and are estimates:
 
 * every timing path that touches a macro, with the macros' own delays
   derated by 10% either way in every corner,
-* the macro clock lead (18.6 to 44.3 ps at SS in run 10) and the hold at the
+* the macro clock lead (14.7 to 33.8 ps at SS and -5.2 to 2.8 ps at FF in
+  run 12) and the hold at the
   macro inputs,
-* the power, 61.0 mW at TT on the workload in run 10's sign-off, of which
+* the power, 60.5 mW at TT on the workload in run 12's sign-off, of which
   26.1 mW is in the macros, at the requirements' figures of 1.6 mW per
   256x64, 1.0 mW per 256x32 and 1.4 mW per two-port 128x64 macro (the
   power analysis reads the kit's SRAM views without their placeholder power

@@ -532,14 +532,18 @@ floorplan stage sized the core at 153.3 um by 191.7 um (run record "Run 01:
 first synthesis and the choice of TAPS"). The 56% is a target for the routed
 block, within one point. Scan, the clock trees, repair and the port buffers
 grew the cells by 21% from the synthesized netlist to routing in run 06,
-which routed at 58.3% on a core sized for 12%, so the floorplan stage now
-sizes the core for the synthesized cells grown by 21%, rounded down to the
-site and row grid. That gives a core of 160.866 um by 200.880 um and a die
-of 165.186 um by 205.200 um, 33,896 um2 against the outline goal of
-33,960 um2 (run record "Run 08: outline and placement density").
+which routed at 58.3% on a core sized for 12%. Run 10, with the cells spread
+over the free area, grew them by 15.5% and routed at 54.7% on a core sized
+for 21% (run records "Run 08: outline and placement density" and "Run 10:
+routed closure"). The floorplan stage therefore sizes the core for the
+synthesized cells grown by 15.5%, rounded down to the site and row grid.
+That gives a core of 158.922 um by 198.450 um and a die of 163.242 um by
+202.770 um, 33,101 um2 against the outline goal of 33,960 um2 (run record
+"Run 12: release run").
 
-The macros leave about 23,700 um2 of the core free, which the cells fill to
-about 34% at placement. The placer's density target is that figure plus
+The macros leave about 23,000 um2 of the core free, which the cells fill to
+about 35% at placement (run 12: 8,082 um2 over 22,971 um2, a target of
+0.452). The placer's density target is that figure plus
 0.10, so that the cells spread over the whole free area. At the former
 target of 0.70 the placer packed the cells into the middle third of the
 core (53% full) and left the west third at 15%, far from the band pins, and

@@ -134,6 +134,15 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 
      - 
+   * - 12 release run: core sized for 15.5% growth, fresh clone, empty build
+     - 8888913
+     - GDS, signoff run (PASS, also ``--release``), own checks
+     - +28.5
+     - 0
+     - +4.8 (scan shift, FF)
+     - 0
+     - 0
+     - 31,538
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.
