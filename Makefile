@@ -90,6 +90,14 @@ power-breakdown:
 	  $(FLOW_OPENROAD) scripts/power/breakdown.tcl > build/power.log 2>&1 || { tail -5 build/power.log; exit 1; }
 	@echo "power-breakdown: build/power/breakdown.txt"
 
+# Area breakdown of the built flow folder: the standard cells that each stage
+# adds after synthesis, by cause, the hold buffers by path and the repair
+# buffers by the net they split (scripts/area/breakdown.sh). A report, not a
+# check; it runs after the flow has reached the ECO stage.
+.PHONY: area-breakdown
+area-breakdown: flow-eco
+	scripts/area/breakdown.sh $(FLOW_BUILD) build/area
+
 clean: flow-clean
 	rm -rf build/signoff
 

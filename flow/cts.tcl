@@ -216,16 +216,26 @@ dict for {group members} $groups {
 refresh_timing
 
 # Macro lead
-# Each macro is brought to 35 to 45 ps ahead of the flop mean at the slow
-# corner, one step a round. Every macro has its own leaf buffer, so a step
+# Each macro is brought into a window ahead of the flop mean at the slow
+# corner (flow/settings.tcl), one step a round. Every macro has its own leaf buffer, so a step
 # moves one macro: an early macro gets a delay buffer in front of its leaf
 # buffer when it is far out, or a weaker leaf buffer when it is close. A late
 # one loses its delay buffer, or gets a stronger leaf buffer. Leaves stay on
 # their group buffers, which act as repeaters: hung on the macro root
 # instead, they loaded it with 88 fF of long wire and a 274 ps slew.
-set lead_low 35e-12
-set lead_high 45e-12
+#
+# The lead is judged with clock wires of the routed tree's resistance and
+# capacitance (flow/settings.tcl, macro_lead_clock_rc): with the platform's
+# M5 values, the estimate put release 1.1's macros at 37 to 44 ps ahead of
+# the flops, and the extracted layout at 39.8 to 55.3 ps, so that the skew
+# at SS reached 76.6 ps. The repair below times the tree with M5 values
+# again, as before.
+set lead_low [expr {1e-12 * $macro_lead_low_ps}]
+set lead_high [expr {1e-12 * $macro_lead_high_ps}]
 set coarse_step 20e-12
+lassign $macro_lead_clock_rc lead_r lead_c
+set_wire_rc -clock -resistance $lead_r -capacitance $lead_c
+refresh_timing
 proc lead {inst target} {
   return [expr {$target - [arrival [lindex [dict get $::macro_pins $inst] 0] clk_a]}]
 }
@@ -298,6 +308,8 @@ for {set round 0} {$round < 16} {incr round} {
   refresh_timing
 }
 
+set_wire_rc -clock -layer M5
+
 # Group buffers left without loads
 foreach group [dict keys $groups] {
   set group_inst [$block findInst macro_clock_$group]
@@ -347,8 +359,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set_dont_use $dont_use_cells
-# Run 05 kept 5 ps of hold margin and missed by 2.7 ps at FF once routed.
-set hold_margin_ps 12
+set hold_margin_ps $tree_hold_margin_ps
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 repair_timing -setup -setup_margin $tree_setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps

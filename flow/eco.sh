@@ -24,4 +24,11 @@ done
 for mode in full_span alt_rate scan_shift; do
     env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=fast $openroad flow/eco.tcl
 done
+# Every mode at every corner is timed again with all the swaps in place,
+# and a miss stops the stage.
+for corner in slow fast; do
+    for mode in full_span alt_rate scan_shift; do
+        env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=$corner FLOW_ECO_CHECK=1 $openroad flow/eco.tcl
+    done
+done
 rm -f "$FLOW_BUILD/eco.spef" "$FLOW_BUILD/eco_setup_critical.txt"

@@ -84,6 +84,24 @@ proc write_summary {file} {
   report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $file
   puts [exec cat $file]
 }
+# A check session re-times the mode at the corner with every swap of every
+# session applied, and changes nothing: a hold swap in one session must not
+# break setup in another mode or corner (flow/eco.sh).
+if {[info exists ::env(FLOW_ECO_CHECK)]} {
+  write_summary $report_dir/eco_timing_check_${mode}_$corner.txt
+  set worst_setup [sta::worst_slack_cmd max]
+  set worst_hold [sta::worst_slack_cmd min]
+  set report [open $report_dir/eco_check_${mode}_$corner.txt w]
+  puts $report [format "swaps applied %d" [dict size $swaps]]
+  puts $report [format "worst setup slack %.1f ps" [expr {1e12 * $worst_setup}]]
+  puts $report [format "worst hold slack %.1f ps" [expr {1e12 * $worst_hold}]]
+  close $report
+  puts [exec cat $report_dir/eco_check_${mode}_$corner.txt]
+  if {$worst_setup < 0 || $worst_hold < 0} {
+    error "eco check: $mode at $corner misses timing after the swaps"
+  }
+  exit
+}
 write_summary $report_dir/eco_timing_before_${mode}_$corner.txt
 
 # Flavours, fastest first
@@ -153,9 +171,22 @@ proc setup_slack_through {inst} {
 }
 
 # Each loop stops at a few ps of slack, so that sign-off, which extracts
-# again, finds no miss.
-set setup_margin 4e-12
-set hold_margin 5e-12
+# again, finds no miss. find_timing_paths -slack_max takes the constraints'
+# unit, ps; a path's own slack comes back in seconds. Releases 1.0 and 1.1
+# wrote these margins in seconds (5e-12), which the command read as ps, so
+# the loops acted only on paths below zero. The hold margin is 6 ps, not 5:
+# the functional modes' hold bar is release 1.0's +5.5 ps.
+set setup_margin 4
+set hold_margin 6
+# A study may set other margins (ps), to show the loops at work on a routed
+# database whose paths all clear the release margins; make sets none.
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN_PS)]} {
+  set setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS)
+}
+if {[info exists ::env(FLOW_ECO_HOLD_MARGIN_PS)]} {
+  set hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS)
+}
+puts "eco: margins $setup_margin ps setup, $hold_margin ps hold"
 set faster 0
 set slower 0
 

@@ -28,10 +28,39 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
 puts [format "placement: cells %.0f um2 over %.0f um2 left free by the macros (%.1f%%), target density %.3f" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}] $place_density]
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize_below_overflow
 
 estimate_parasitics -placement
 repair_design
+
+# Scan-enable tree
+# The repair splits scan_en's SE pins under buffers of about 27 loads each,
+# and sizes each of them as a BUFx16f, which is sized for far more load.
+# They are set to the settings' smaller master, and the repair runs again for
+# any buffer that then misses a limit.
+if {$scan_enable_buffer ne ""} {
+  set smaller [[ord::get_db] findMaster $scan_enable_buffer]
+  set resized 0
+  set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+      if {[$inst getMaster] ne $smaller} {
+        $inst swapMaster $smaller
+        incr resized
+      }
+    }
+  }
+  puts "placement: $resized scan-enable buffers set to $scan_enable_buffer"
+  estimate_parasitics -placement
+  repair_design
+}
 
 # A first legalization keeps this checkpoint clear of the macro halos and
 # fit for the floorplan check that CI runs on it.

@@ -63,8 +63,7 @@ proc restore_fixed {} {
 # Repair with routed parasitics
 # Each repair moves cells, so the moved nets are routed again before the
 # next reading.
-# Run 05 kept 5 ps of hold margin and missed by 2.7 ps at FF once routed.
-set hold_margin_ps 12
+set hold_margin_ps $route_hold_margin_ps
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 restore_fixed
 global_route -start_incremental

@@ -56,12 +56,12 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
 set target_utilization 0.56
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005
 # The core is sized for the routed block. In run 06 the standard cells grew
 # 21% from the synthesized netlist (scan flops counted) to routing, and the
 # block routed at 58.3% on a core sized with 12%. Run 10, placed at the free
 # area's density, grew 15.5% and routed at 54.7% on a core sized with 21%.
-set cell_growth 0.155
+set cell_growth 0.121
 set aspect_ratio 1.25
 set die_margin 2.16
 set site_name asap7sc7p5t
@@ -76,6 +76,9 @@ set pin_layer_vertical M5
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
+# With endcaps, the tap insertion puts a tap cell at both ends of every row
+# segment.
+set tap_endcaps 1
 
 # Scan
 set scan_skip_pattern {u_clock_switch.*}
@@ -93,6 +96,18 @@ set setup_margin_ps 0
 # the slew limit came out over it.
 set tree_setup_margin_ps 15
 set route_setup_margin_ps 30
+# Hold repair after the tree and after global routing. Run 05 kept 5 ps and
+# missed by 2.7 ps at FF once routed; releases 1.0 and 1.1 kept 12 ps at
+# both stages.
+set tree_hold_margin_ps 12
+set route_hold_margin_ps 12
+# Timing-driven placement keeps the buffers and sizes of its virtual repairs
+# while the overflow is below this figure (the placer's default of 1 keeps
+# every one).
+set place_keep_resize_below_overflow 1.0
+# Master of every buffer in scan_en's tree after the placement repair, or
+# empty to keep the repair's own
+set scan_enable_buffer ""
 set slew_margin_percent 30
 set cap_margin_percent 10
 
@@ -110,6 +125,19 @@ set cap_margin_percent 10
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load}
+# Macro branch (flow/cts.tcl): the window of the macros' lead over the flop
+# mean at SS, and the clock wires' resistance (kohm/um) and capacitance
+# (fF/um) with which it is judged.
+# Releases 1.0 and 1.1 held 35 to 45 ps with the platform's M5 values, and
+# release 1.1's extracted layout read 39.8 to 55.3 ps. With 0.9 times M5's
+# resistance and 0.65 times its capacitance, the estimate on release 1.1's
+# final database gave every macro's lead within 3 ps of the extracted one
+# (run 17). The skew at SS is the flops' spread above their mean (21.4 ps in
+# release 1.1) plus the largest lead, so a window of 32 to 42 ps keeps it
+# near 64 ps, under the 70 ps that release 1.2 aims at.
+set macro_lead_low_ps 32
+set macro_lead_high_ps 42
+set macro_lead_clock_rc {0.0173705 0.111535}
 
 # A study may change settings from a file of its own (FLOW_STUDY_SETTINGS),
 # in a build folder of its own; make and the release run read none.

@@ -5,7 +5,11 @@ load_checkpoint pdn
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $tap_master]
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+if {$tap_endcaps} {
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+} else {
+  tapcell -distance $tap_distance -tapcell_master $tap_master
+}
 
 # Short rows
 # The stock insertion can leave row segments beside the macros bare or with

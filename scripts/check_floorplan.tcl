@@ -108,7 +108,7 @@ foreach net [$block getNets] {
 set low [expr {$required_utilization - $utilization_tolerance - ($routed ? 0 : 0.05)}]
 set high [expr {$required_utilization + $utilization_tolerance}]
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f%% to %.0f%%" \
+  [format "%.1f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.1f%% to %.1f%%" \
      [expr {100 * $utilization}] [expr {$routed ? "routed" : "placed"}] $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
 set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
 verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $max_slvt_share}] \
