@@ -16,6 +16,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - Overflow
      - DRC
      - Core area (um2)
+     - Utilization (%)
      - Power at TT (mW)
    * - 01 sizing, TAPS = 2
      - 3f7ab16
@@ -27,6 +28,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 23,442
      - 
+     - 
    * - 01 sizing, TAPS = 3
      - 3f7ab16
      - detailed placement
@@ -36,6 +38,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 
      - 26,424
+     - 
      - 
    * - 01 sizing, TAPS = 4
      - 3f7ab16
@@ -47,9 +50,11 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 29,388
      - 
+     - 
    * - 02 calibration study
      - 34bc823
      - model only
+     - 
      - 
      - 
      - 
@@ -67,6 +72,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 29,399
 
+     - 57.2 placed
      - 
    * - 04 scan, tree and global route (trial)
      - a1006f7
@@ -78,6 +84,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 29,399
      - 
+     - 
    * - 05 first routed database and full sign-off
      - 41bbce2
      - GDS, signoff run
@@ -87,6 +94,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 29,399
+     - 59.5 routed
      - 
    * - 06 second routed database, ECO and full sign-off
      - this record's commit
@@ -97,6 +105,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 31,079
+     - 58.3 routed
      - 136.5
    * - 07 power grid, feed points and SRAM power (study on run 06)
      - 91fce7c
@@ -107,6 +116,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 
      - 31,079
+     - 
      - 64.2 (study on run 06)
    * - 08 outline and placement density (two placements)
      - fb970cd
@@ -118,6 +128,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 32,315
      - 
+     - 
    * - 09 scan chain order
      - 5c59d2e
      - scan stitching
@@ -128,6 +139,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 32,315
      - 
+     - 
    * - 10 routed closure and full sign-off
      - 1de980c
      - GDS, signoff run, own checks
@@ -137,10 +149,12 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 32,315
+     - 54.7 routed
      - 61.0
    * - 11 rate switch at spread phase offsets
      - 0e330df (run 06), 1de980c (run 10)
      - simulation on the routed netlist
+     - 
      - 
      - 
      - 
@@ -157,10 +171,12 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 31,538
+     - 56.2 routed
      - 60.5
    * - 13 power breakdown of release 1.0 (report on run 12's routed database)
      - 0a59f9b
      - report
+     - 
      - 
      - 
      - 
@@ -177,6 +193,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 
      - 
      - 31,538
+     - 
      - 54.0 (tree_d at the tree stage: 28.0 logic, 26.0 SRAM estimates)
    * - 15 first routed build with the new tree (tree_d), fresh clone, empty build
      - 0a59f9b
@@ -187,6 +204,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 31,538
+     - 55.1 routed
      - 53.8 (clock 5.6, sequential 12.5, combinational 9.7, SRAM 26.1)
    * - 16 release 1.1: tree of 20-flop clusters, shift-mode input hold margin, fresh clone, empty build
      - cdb482f
@@ -197,7 +215,19 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 0
      - 0
      - 31,538
+     - 55.2 routed
      - 54.3 (clock 6.0, sequential 12.4, combinational 9.7, SRAM 26.1)
+   * - 17 area breakdown of release 1.1 (report on run 16's databases), ECO at study margins on run 16's routed database
+     - ff05808
+     - report; ECO and its check sessions
+     - +22.2 (+50.1 after 20 setup swaps at a 25 ps study margin)
+     - 0
+     - +7.4 (+8.0 after 2 hold swaps at an 8 ps study margin)
+     - 
+     - 
+     - 31,538
+     - 55.2 routed (cells 8,848 um2, 957.6 um2 added after synthesis)
+     - 
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.
