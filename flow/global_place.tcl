@@ -30,6 +30,69 @@ puts [format "placement: cells %.0f um2 over %.0f um2 left free by the macros (%
 
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize_below_overflow
 
+# Registers pulled to their logic
+# A register named in the settings stands at the mean place of the flops
+# that feed it, held there while the rest is placed again around it. The
+# tap memories' read-address registers otherwise sit beside their macros,
+# up to 90 um from the window count that feeds all of them, and the worst
+# setup path of release 1.1 ran there (run 18).
+if {[llength $pull_registers]} {
+  set block [ord::get_db_block]
+  set pulled {}
+  foreach inst [$block getInsts] {
+    foreach pattern $pull_registers {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pulled $inst
+        break
+      }
+    }
+  }
+  foreach inst $pulled {
+    set sources {}
+    set seen {}
+    set pending [list [[$inst findITerm D] getNet]]
+    while {[llength $pending] && [llength $seen] < 2000} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      if {[regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+        lappend sources $source
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+    if {![llength $sources]} {
+      error "no flop feeds [$inst getName]"
+    }
+    set x 0
+    set y 0
+    foreach source $sources {
+      lassign [$source getLocation] source_x source_y
+      incr x $source_x
+      incr y $source_y
+    }
+    $inst setLocation [expr {$x / [llength $sources]}] [expr {$y / [llength $sources]}]
+    $inst setPlacementStatus FIRM
+  }
+  puts "placement: [llength $pulled] registers pulled to the flops that feed them"
+  global_placement -incremental -density $place_density
+  foreach inst $pulled {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

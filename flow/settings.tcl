@@ -57,11 +57,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 set target_utilization 0.56
 set utilization_tolerance 0.005
-# The core is sized for the routed block. In run 06 the standard cells grew
-# 21% from the synthesized netlist (scan flops counted) to routing, and the
-# block routed at 58.3% on a core sized with 12%. Run 10, placed at the free
-# area's density, grew 15.5% and routed at 54.7% on a core sized with 21%.
-set cell_growth 0.121
+# The core is sized for the routed block, from the synthesized cells (scan
+# flops counted) grown as measured. Release 1.1 grew them 12.1% (run 17).
+# With the hold margins, taps and scan-enable tree below, run 18 grew them
+# 10.1% to global routing, which no later stage changes in area.
+set cell_growth 0.101
 set aspect_ratio 1.25
 set die_margin 2.16
 set site_name asap7sc7p5t
@@ -76,9 +76,11 @@ set pin_layer_vertical M5
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
-# With endcaps, the tap insertion puts a tap cell at both ends of every row
-# segment.
-set tap_endcaps 1
+# Without endcaps the stock insertion leaves the short rows beside the
+# macros to the stage's own gap fill, which puts a tap within 25 um of every
+# site. Endcaps put a tap cell at both ends of each of 2,230 row segments,
+# 130.1 um2 in release 1.1 (run 17).
+set tap_endcaps 0
 
 # Scan
 set scan_skip_pattern {u_clock_switch.*}
@@ -95,19 +97,24 @@ set setup_margin_ps 0
 # global-route estimate, and 1539 scan-hop pins that the estimate held under
 # the slew limit came out over it.
 set tree_setup_margin_ps 15
-set route_setup_margin_ps 30
-# Hold repair after the tree and after global routing. Run 05 kept 5 ps and
-# missed by 2.7 ps at FF once routed; releases 1.0 and 1.1 kept 12 ps at
-# both stages.
-set tree_hold_margin_ps 12
-set route_hold_margin_ps 12
+# Run 16 lost 8.3 ps of setup from global routing (+30.5 ps) to the
+# extracted layout (+22.2 ps).
+set route_setup_margin_ps 35
+# Hold repair after the tree and after global routing. Releases 1.0 and 1.1
+# kept 12 ps at both stages, and run 16 lost 4.5 ps of it to routing. At
+# 9 ps the tree stage adds a fifth fewer hold buffers (run 18), and the ECO
+# lifts what routing leaves under its 6 ps margin.
+set tree_hold_margin_ps 9
+set route_hold_margin_ps 9
 # Timing-driven placement keeps the buffers and sizes of its virtual repairs
 # while the overflow is below this figure (the placer's default of 1 keeps
 # every one).
 set place_keep_resize_below_overflow 1.0
+# Registers placed at the flops that feed them (flow/global_place.tcl)
+set pull_registers {}
 # Master of every buffer in scan_en's tree after the placement repair, or
 # empty to keep the repair's own
-set scan_enable_buffer ""
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set slew_margin_percent 30
 set cap_margin_percent 10
 
