@@ -29,10 +29,12 @@ source $constraint_dir/north.sdc
 # Routing takes hold from these port paths that the repairs before it
 # cannot see: in run 15 the global-route stage repaired hold to 12 ps and
 # the routed, extracted block read 4.6 ps on cfg_addr[6] and scan_in[7] at
-# FF. Release 1.1 repaired them against an early budget 10 ps below the
-# mode's own; the ECO now lifts such paths to its 6 ps margin, so the flow
-# uses the mode's budget of 0.
-set shift_early 0
+# FF. So the flow repairs the inputs against an early budget 10 ps below
+# the shift mode's own; the mode's constraints keep the budget of 0. The
+# ECO cannot stand in for it: without the budget, run 19 read -3.1 ps at FF
+# on command_wdata[30]_reg/D after routing, and the ECO's flavour swaps
+# lifted it only to +1.9 ps.
+set shift_early -10
 set_input_delay {*}$scan_outside -max 4000 -add_delay $cfg_inputs
 set_input_delay {*}$scan_outside -min $shift_early -add_delay $cfg_inputs
 # The stream ports get only the early budget: with scan_mode free their

@@ -350,3 +350,65 @@ below. None changed the RTL.
        ``flow/settings.tcl`` and the README.
      - Run record "Run 16: release 1.1", section "Repeatability"
        (``scripts/compare_routes.tcl``)
+
+Release 1.1 findings
+--------------------
+
+A reading of release 1.1's records and reports, with the area breakdown of
+its build (run record "Run 17: where release 1.1's area goes"), gave the
+findings below. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO acted only on violations: its margins were written in
+       seconds (``5e-12``, ``4e-12``), and ``find_timing_paths -slack_max``
+       reads them in ps, so a path between zero and its margin was never
+       swapped.
+     - moderate
+     - The margins are 4 ps for setup and 6 ps for hold, in ps. Six check
+       sessions time every mode at both corners with all the swaps in
+       place, and a miss stops the stage. On run 16's routed database, at
+       study margins of 25 and 8 ps, the ECO swapped 20 cells faster and
+       two flops slower, and no mode or corner lost setup. The shift-mode
+       early budget of -10 ps was taken out of the flow constraints, since
+       the ECO now lifts what routing leaves under 6 ps.
+     - Run records "Run 17: where release 1.1's area goes" and "Run 19:
+       release 1.2", section "ECO"
+   * - E2
+     - The skew at SS was 76.6 ps, 3.4 ps under its limit: the macro
+       branch was tuned on placement estimates that read the routed leads
+       up to 15 ps short.
+     - moderate
+     - The branch is judged with clock wires of 0.9 times M5's resistance
+       and 0.65 times its capacitance, which matched run 16's extracted
+       leads within 3 ps, in a window of 32 to 42 ps. Routed, a build of
+       the new outline (study S1) read 52.2 ps of skew at SS, all of it the
+       flops' spread: its macros came out 2.4 to 16.3 ps ahead, because
+       the long net from the macro root to one corner routed 33 ps slower
+       than the estimate, where run 16's was 6 ps slower. The long nets of
+       the macro branch carry no routing rule of their own, which stays
+       open.
+     - Run records "Run 18: area changes judged at global routing" and
+       "Run 19: release 1.2" (``flow/report_clocks.tcl``)
+   * - E3
+     - Setup fell 6.3 ps to +22.2 ps on a path from the LMS window count
+       to a tap memory's read-address register, whose clock leaves seemed
+       43 ps apart.
+     - minor
+     - 26.5 ps of the gap is reconvergence credit and 14.2 ps early
+       derate: the two flops are 89.5 um apart, so their branches part two
+       levels below the root, and the clustering is not the cause. Pulling
+       the 64 read-address and read-enable registers to the window logic
+       (study S3) showed no gain at global routing and was not taken. The
+       global-route repair aims 35 ps past setup, since run 16 lost 8.3 ps
+       from there to sign-off.
+     - Run records "Run 18: area changes judged at global routing" and
+       "Run 19: release 1.2", section "Worst paths"

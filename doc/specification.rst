@@ -535,11 +535,24 @@ grew the cells by 21% from the synthesized netlist to routing in run 06,
 which routed at 58.3% on a core sized for 12%. Run 10, with the cells spread
 over the free area, grew them by 15.5% and routed at 54.7% on a core sized
 for 21% (run records "Run 08: outline and placement density" and "Run 10:
-routed closure"). The floorplan stage therefore sizes the core for the
-synthesized cells grown by 15.5%, rounded down to the site and row grid.
-That gives a core of 158.922 um by 198.450 um and a die of 163.242 um by
-202.770 um, 33,101 um2 against the outline goal of 33,960 um2 (run record
-"Run 12: release run").
+routed closure"). Releases 1.0 and 1.1 sized the core for 15.5% growth,
+a die of 163.242 um by 202.770 um (33,101 um2), and release 1.1's smaller
+clock tree then routed at 55.2%.
+
+Release 1.2 sizes the core from the growth that was measured, not assumed.
+Release 1.1's cells grew 12.1% from synthesis to routing, by 957.6 um2, of
+which 278.1 um2 were hold buffers, 176.8 um2 the placer's rebuffering,
+163.4 um2 taps and endcaps, 139.1 um2 the clock tree and 119.4 um2 the
+scan-enable tree (run record "Run 17: where release 1.1's area goes").
+Without endcaps, with a scan-enable tree of BUFx4f cells and with hold
+margins of 9 ps in place of 12 ps, the cells grew 10.1% to global routing,
+after which no stage changes their area (run record "Run 18: area changes
+judged at global routing"). The synthesized 7,890.5 um2 grown by 10.1%,
+plus the macros, over 0.56 gives 30,812 um2. At a height of 1.25 times the
+width, rounded down to the site and row grid, that is a core of 156.978 um
+by 196.020 um, and with the 2.16 um margin a die of 161.298 um by
+200.340 um, 32,314 um2 against the release's goal of 32,650 um2 and the
+outline goal of 33,960 um2.
 
 The macros leave about 23,000 um2 of the core free, which the cells fill to
 about 35% at placement (run 12: 8,082 um2 over 22,971 um2, a target of
@@ -579,7 +592,8 @@ between the two blocks. The correlator and LMS unit take the corridor's
 middle. The rows need a core at least 134 um wide; if the first placement
 gives a narrower core, the output macros move into the corridor beside the
 output stage. Every row segment gets a tap cell, including the short rows
-beside macros, so that no cell is more than 30 um from a tap.
+beside macros, so that no cell is more than 30 um from a tap. Rows carry
+no endcaps.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -606,10 +620,14 @@ switch stands at the core's centre. At the slow corner, from each PLL pin:
      - 320
 
 Clock cells are SLVT. The skew limit of 80 ps covers every sink of the core
-tree, flops and macro clock pins alike. The tree aims to clock the macros about 40 ps
-ahead of the flops at the slow corner, which helps their 50 ps input hold,
-but it is tuned on placement estimates, and the routed lead differs by up to
-40 ps on the far branches (run 06: -7.1 to 55.6 ps at SS). The rule is
+tree, flops and macro clock pins alike. The tree clocks the macros ahead of
+the flops at the slow corner, which helps their 50 ps input hold. The lead
+is tuned on placement estimates, which with the platform's M5 wire values
+read release 1.1's routed leads up to 15 ps short, so that they came out
+at 39.8 to 55.3 ps and the skew at 76.6 ps. The branch is now tuned with
+clock wires of 0.9 times M5's resistance and 0.65 times its capacitance,
+which matched every extracted lead of release 1.1 within 3 ps, into a
+window of 32 to 42 ps (run record "Run 17: where release 1.1's area goes"). The rule is
 therefore the timing itself: every path into and out of a macro meets setup
 at SS and hold at FF in every mode with the lead that the routed tree gives,
 as sign-off checks, and the lead is reported, not bounded. Every macro

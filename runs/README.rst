@@ -228,6 +228,50 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 31,538
      - 55.2 routed (cells 8,848 um2, 957.6 um2 added after synthesis)
      - 
+   * - 18 S1, outline and macro lead alone, 6 threads
+     - ff05808
+     - GDS (not signed off); ECO with check sessions, tree check
+     - +41.8 (ECO session)
+     - 0
+     - +8.1 (FF, every mode)
+     - 0
+     - 0 router violations
+     - 31,079
+     - 56.5 at global routing (cells 8,983 um2); skew at SS 52.2 ps
+     - 
+   * - 18 S2a, placer reverting its repairs, 6 threads
+     - ff05808
+     - global placement
+     - -364.9 (placement, ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 30,676
+     - 56 placed (2,656 repair buffers)
+     - 
+   * - 18 S2, release settings at 9.3% growth, 6 threads
+     - ff05808
+     - global routing
+     - +30.1 (-31.5 before repair)
+     - 0
+     - +9.0
+     - 0
+     - 
+     - 30,676
+     - 56.2 at global routing (cells 8,685.6 um2)
+     - 
+   * - 18 S3, S2 with the read-address registers pulled, 3 threads
+     - ff05808
+     - global routing
+     - +30.1 (-31.6 before repair)
+     - 0
+     - +5.8
+     - 0
+     - 
+     - 30,676
+     - 56.3 at global routing (cells 8,689.5 um2)
+     - 
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.

@@ -17,7 +17,7 @@ STAGES = ["floorplan", "macro_place", "pdn", "tapcell", "scan_swap", "global_pla
 CAUSES = [
     (r"^TAP_TAPCELL_ROW", "taps"),
     (r"^PHY_EDGE_ROW", "endcaps (tap cells at row ends)"),
-    (r"^tap_", "taps in short rows"),
+    (r"^TAP_SHORT_ROW_", "taps in short rows"),
     (r"^FILLER", "fill"),
     (r"^hold\d+$", "hold repair"),
     (r"^place\d+$", "timing-driven placement rebuffering"),
