@@ -377,11 +377,13 @@ findings below. None changed the RTL.
        sessions time every mode at both corners with all the swaps in
        place, and a miss stops the stage. On run 16's routed database, at
        study margins of 25 and 8 ps, the ECO swapped 20 cells faster and
-       two flops slower, and no mode or corner lost setup. The shift-mode
-       early budget of -10 ps was taken out of the flow constraints, since
-       the ECO now lifts what routing leaves under 6 ps.
-     - Run records "Run 17: where release 1.1's area goes" and "Run 19:
-       release 1.2", section "ECO"
+       two flops slower, and no mode or corner lost setup. Without the
+       shift-mode early budget of -10 ps in the flow constraints, run 19
+       read -3.1 ps of hold on ``command_wdata[30]_reg/D`` in scan shift at
+       FF after routing, and the swaps lifted it only to +1.9 ps, so the
+       budget stays.
+     - Run records "Run 17: where release 1.1's area goes", "Run 19: first
+       release build" and "Run 20: release 1.2", section "ECO"
    * - E2
      - The skew at SS was 76.6 ps, 3.4 ps under its limit: the macro
        branch was tuned on placement estimates that read the routed leads
@@ -397,7 +399,7 @@ findings below. None changed the RTL.
        the macro branch carry no routing rule of their own, which stays
        open.
      - Run records "Run 18: area changes judged at global routing" and
-       "Run 19: release 1.2" (``flow/report_clocks.tcl``)
+       "Run 20: release 1.2" (``flow/report_clocks.tcl``)
    * - E3
      - Setup fell 6.3 ps to +22.2 ps on a path from the LMS window count
        to a tap memory's read-address register, whose clock leaves seemed
@@ -411,4 +413,4 @@ findings below. None changed the RTL.
        global-route repair aims 35 ps past setup, since run 16 lost 8.3 ps
        from there to sign-off.
      - Run records "Run 18: area changes judged at global routing" and
-       "Run 19: release 1.2", section "Worst paths"
+       "Run 20: release 1.2", section "Worst paths"

@@ -106,7 +106,7 @@ Not checked
 -----------
 
 S1 went on to detailed routing at 6 threads as a check of the macro lead
-with routed clock wires; its figures are in run 19's record. No study
+with routed clock wires; its figures are in run 20's record. No study
 was routed with S2's or S3's settings before the release run. The
 thread counts differ from the release's 8, so the figures carry the tree
 stage's spread.
