@@ -7,7 +7,8 @@ run 18's S2 settings with the core sized for 10.1% growth and a setup margin
 of 35 ps at global routing. The flow took 71 minutes of stage time. The
 sign-off command ended in SIGNOFF PASS (28 checks) with ``die_area_um2`` at
 32,314 and ``power_mw`` at 54.14, but hold in scan shift at FF was +2.0 ps,
-under release 1.0's +4.8 ps, so this build is not the release.
+under release 1.0's +4.8 ps, and the insertion delay in the alternate rate
+rose to 333.2 ps, so this build is not the release.
 
 The miss
 --------
@@ -53,13 +54,22 @@ power, TT                           54.27 mW            54.14 mW
 setup, full span SS                 +22.2 ps            +52.3 ps
 hold, functional modes, FF          +7.4 ps             +6.1 ps
 hold, scan shift, FF                +7.4 ps             +2.0 ps (miss)
-insertion delay, SS                 330.6 ps            323.9 ps
+insertion delay, SS, full span      330.6 ps            323.9 ps
+insertion delay, SS, alt rate       330.5 ps            333.2 ps (miss)
 skew, SS                            76.6 ps             59.7 ps
 macro lead, SS                      39.8 to 55.3 ps     29.4 to 43.9 ps
 clock-pin slew, TT                  39.8 ps             46.6 ps
 IR drop, VDD                        1.78%               1.88%
 wire                                455.0 mm            450.7 mm
 ==================================  ==================  ==================
+
+In the alternate rate every sink sees ``clk_b`` 9.3 ps later than it sees
+``clk_a`` in full span (flop mean 317.4 against 308.1 ps), so the
+difference lies ahead of the clock switch's OR3: the gate's output sees
+``clk_b`` at 61.9 ps and ``clk_a`` at 53.2 ps, from the routed nets of the
+two pins to their gates. In run 16 the two modes differed by 0.1 ps.
+That puts the insertion delay 2.6 ps over release 1.1's figure, a second
+miss of this build.
 
 The ECO swapped 32 cells to RVT in all: 23 in full span at FF, which lifted
 that mode's hold from +4.3 to +6.1 ps, and 9 in scan shift. Its check
