@@ -391,13 +391,13 @@ findings below. None changed the RTL.
      - moderate
      - The branch is judged with clock wires of 0.9 times M5's resistance
        and 0.65 times its capacitance, which matched run 16's extracted
-       leads within 3 ps, in a window of 32 to 42 ps. Routed, a build of
-       the new outline (study S1) read 52.2 ps of skew at SS, all of it the
-       flops' spread: its macros came out 2.4 to 16.3 ps ahead, because
-       the long net from the macro root to one corner routed 33 ps slower
-       than the estimate, where run 16's was 6 ps slower. The long nets of
-       the macro branch carry no routing rule of their own, which stays
-       open.
+       leads within 3 ps, in a window of 32 to 42 ps. Release 1.2 reads
+       62.1 ps of skew at SS in both functional modes, with leads of 33.0
+       to 46.3 ps (run 20). A study build of the same outline (S1) read
+       52.2 ps with its macros only 2.4 to 16.3 ps ahead, because the long
+       net from the macro root to one corner routed 33 ps slower than the
+       estimate, where run 16's was 6 ps slower. The long nets of the
+       macro branch carry no routing rule of their own, which stays open.
      - Run records "Run 18: area changes judged at global routing" and
        "Run 20: release 1.2" (``flow/report_clocks.tcl``)
    * - E3
@@ -411,6 +411,7 @@ findings below. None changed the RTL.
        the 64 read-address and read-enable registers to the window logic
        (study S3) showed no gain at global routing and was not taken. The
        global-route repair aims 35 ps past setup, since run 16 lost 8.3 ps
-       from there to sign-off.
+       from there to sign-off. Release 1.2 reads +44.7 ps, and no
+       read-address path is among the five worst of ``clk_a`` (run 20).
      - Run records "Run 18: area changes judged at global routing" and
        "Run 20: release 1.2", section "Worst paths"

@@ -7,23 +7,23 @@ One layout serves the three modes (full span on ``clk_a``, alternate rate on
 it. The behaviour at the ports and registers is in the Seille-HFB interface
 specification and the design behind it in the Seille-HFB specification.
 
-Unless stated otherwise, the figures come from run 16, release 1.1's run
-(run record "Run 16: release 1.1"): ``make signoff`` on a fresh clone of
-commit cdb482f with an empty build folder. That database passes every check
-of the sign-off command (SIGNOFF PASS, also with ``--release``) and every
-own check. Release 1.1 changes the clock tree and takes the block from 60.5
-to 54.3 mW; its outline, pins and supply straps are release 1.0's (run 12),
-and ``scripts/pin_map.tcl`` prints the same tables on both final databases.
+Unless stated otherwise, the figures come from run 20, release 1.2's run
+(run record "Run 20: release 1.2"): ``make signoff`` on a fresh clone of
+commit 4edabf4 with an empty build folder. That database passes every check
+of the sign-off command (SIGNOFF PASS). Release 1.2 shrinks the outline
+from release 1.1's 163.242 x 202.770 um to 161.298 x 200.340 um, so every
+pin, strap and feed point below has moved from release 1.1's place, and the
+block's clock arrivals have changed by a few ps.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its origin at the south-west corner. Inside
-it the block uses M1 to M7 for signals (M2 to M7 are routed in run 16) and
+it the block uses M1 to M7 for signals (M2 to M7 are routed in run 20) and
 M8 and M9 for its supply straps, on which the chip's grid lands. The south
 edge carries no pin.
 
-.. list-table:: Outline (runs 12 and 16)
+.. list-table:: Outline (run 20)
    :header-rows: 1
 
    * - Item
@@ -31,57 +31,57 @@ edge carries no pin.
      - Area (um2)
      - Origin (um)
    * - Die
-     - 163.24 x 202.77
-     - 33,101
+     - 161.30 x 200.34
+     - 32,314
      - (0.00, 0.00)
    * - Core
-     - 158.92 x 198.45
-     - 31,538
+     - 156.98 x 196.02
+     - 30,771
      - (2.16, 2.16)
 
 Pins are on M4 on the west and east edges and on M5 on the north edge. A
 position is the centre of the pin along its edge, measured from the die's
 south-west corner, so it is a y value on the west and east edges and an x
 value on the north edge. Every bus is placed as one group, and the closest
-pins are 0.096 um apart (runs 12 and 16).
+pins are 0.096 um apart (run 20).
 
 =====  ====  =====  =========  =======  ============
 Edge   Pins  Layer  From (um)  To (um)  Closest (um)
 =====  ====  =====  =========  =======  ============
-west   199   M4     45.612     157.164  0.096
-north  114   M5     105.900    135.852  0.096
-east   33    M4     99.852     102.924  0.096
+west   199   M4     45.036     155.340  0.096
+north  114   M5     104.940    134.892  0.096
+east   33    M4     98.604     101.676  0.096
 =====  ====  =====  =========  =======  ============
 
 =====  ==================  =========  ====  =====  =========  =======
 Edge   Port                Direction  Pins  Layer  From (um)  To (um)
 =====  ==================  =========  ====  =====  =========  =======
-west   band0_data[47:0]    input      48    M4     45.612     50.220
-west   band0_valid         input      1     M4     47.436     47.436
-west   band1_data[47:0]    input      48    M4     93.708     98.316
-west   band1_valid         input      1     M4     95.532     95.532
-west   clk_b               input      1     M4     101.292    101.292
-west   core_rst_n          input      1     M4     101.388    101.388
-west   clk_a               input      1     M4     101.484    101.484
-west   band2_data[47:0]    input      48    M4     104.460    109.068
-west   band2_valid         input      1     M4     108.972    108.972
-west   band3_data[47:0]    input      48    M4     152.556    157.164
-west   band3_valid         input      1     M4     157.068    157.068
-north  cfg_rdata[31:0]     output     32    M5     105.900    113.388
-north  cfg_clk             input      1     M5     106.380    106.380
-north  cfg_addr[9:0]       input      10    M5     106.476    107.340
-north  cfg_ack             output     1     M5     107.436    107.436
-north  cfg_req             input      1     M5     110.028    110.028
-north  cfg_rst_n           input      1     M5     110.124    110.124
-north  cfg_wdata[31:0]     input      32    M5     110.220    113.196
-north  cfg_we              input      1     M5     113.292    113.292
-north  scan_out[15:0]      output     16    M5     126.732    128.460
-north  scan_clk            input      1     M5     128.172    128.172
-north  scan_en             input      1     M5     128.268    128.268
-north  scan_mode           input      1     M5     128.364    128.364
-north  scan_in[15:0]       input      16    M5     134.412    135.852
-east   m_axis_tdata[31:0]  output     32    M4     99.852     102.924
-east   m_axis_tvalid       output     1     M4     100.620    100.620
+west   band0_data[47:0]    input      48    M4     45.036     49.644
+west   band0_valid         input      1     M4     46.860     46.860
+west   band1_data[47:0]    input      48    M4     92.556     97.164
+west   band1_valid         input      1     M4     94.380     94.380
+west   clk_a               input      1     M4     100.044    100.044
+west   clk_b               input      1     M4     100.140    100.140
+west   core_rst_n          input      1     M4     100.236    100.236
+west   band2_data[47:0]    input      48    M4     103.212    107.820
+west   band2_valid         input      1     M4     107.724    107.724
+west   band3_data[47:0]    input      48    M4     150.732    155.340
+west   band3_valid         input      1     M4     155.244    155.244
+north  cfg_rdata[31:0]     output     32    M5     104.940    112.428
+north  cfg_clk             input      1     M5     105.420    105.420
+north  cfg_addr[9:0]       input      10    M5     105.516    106.380
+north  cfg_ack             output     1     M5     106.476    106.476
+north  cfg_req             input      1     M5     109.068    109.068
+north  cfg_rst_n           input      1     M5     109.164    109.164
+north  cfg_wdata[31:0]     input      32    M5     109.260    112.236
+north  cfg_we              input      1     M5     112.332    112.332
+north  scan_out[15:0]      output     16    M5     125.772    127.500
+north  scan_clk            input      1     M5     127.212    127.212
+north  scan_en             input      1     M5     127.308    127.308
+north  scan_mode           input      1     M5     127.404    127.404
+north  scan_in[15:0]       input      16    M5     133.452    134.892
+east   m_axis_tdata[31:0]  output     32    M4     98.604     101.676
+east   m_axis_tvalid       output     1     M4     101.580    101.580
 =====  ==================  =========  ====  =====  =========  =======
 
 The band lanes run from south to north in the order of their pins, and the
@@ -103,12 +103,11 @@ the die:
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
-VSS  M9     vertical   29      1.800       3.560       160.360    5.600       2.151 to 200.619
-VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 200.619
+VSS  M9     vertical   28      1.800       3.560       154.760    5.600       2.151 to 198.189
+VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 198.189
 ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
 
-First and last are the x positions of the straps' centre lines (runs 12
-and 16).
+First and last are the x positions of the straps' centre lines (run 20).
 Below M9 the grid has M8 straps, small M7 landings, M5 and M6 straps over the
 core and over the macros' M4 supply pins, and M1 and M2 rails.
 
@@ -138,8 +137,8 @@ the block's share of the chip's budget. The drops of the bumps, the package
 and the chip's own grid above M9 add to it, so the chip must fit them into
 its remaining share.
 
-Run 16's sign-off read 1.78% (12.5 mV) on VDD and 0.94% (6.6 mV) on VSS
-with the feed points above, which leaves the chip 1.22 points of the 3% on
+Run 20's sign-off read 1.92% (13.4 mV) on VDD and 1.40% (9.8 mV) on VSS
+with the feed points above, which leaves the chip 1.08 points of the 3% on
 VDD. Those figures rest on the SRAM power estimates below.
 
 Clocks
@@ -177,13 +176,13 @@ Clocks
 The two PLL clocks meet in the clock switch at the core's centre, which
 drives one tree for the core. The insertion delay below is the latest
 arrival at any sink of that tree (flops and macro clock pins), with the
-mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 16's final
+mode's 5% derates, measured by ``flow/report_clocks.tcl`` on run 20's final
 database with extracted parasitics. The port-register column is the mean
 arrival at the registers behind the ports, midway between early and late,
-as run 16's sign-off computes it. This is the reference of every port
+as run 20's sign-off computes it. This is the reference of every port
 budget below.
 
-.. list-table:: Core clock arrivals from the pin (run 16)
+.. list-table:: Core clock arrivals from the pin (run 20)
    :header-rows: 1
 
    * - Clock
@@ -194,59 +193,62 @@ budget below.
      - Skew (ps)
    * - ``clk_a``
      - SS
-     - 330.6
-     - 309.3
-     - 289.2
-     - 76.6
+     - 324.0
+     - 308.2
+     - 288.1
+     - 62.1
    * - ``clk_a``
      - TT
      - 
      - 
-     - 219.6
+     - 218.9
      - 
    * - ``clk_a``
      - FF
-     - 207.6
-     - 193.8
-     - 181.7
-     - 41.5
+     - 205.8
+     - 193.3
+     - 181.1
+     - 36.2
    * - ``clk_b``
      - SS
-     - 330.5
-     - 309.1
-     - 289.2
-     - 76.6
+     - 333.4
+     - 317.6
+     - 297.2
+     - 62.1
    * - ``clk_b``
      - TT
      - 
      - 
-     - 219.7
+     - 225.9
      - 
    * - ``clk_b``
      - FF
-     - 207.8
-     - 194.0
-     - 181.9
-     - 41.5
+     - 212.2
+     - 199.7
+     - 187.3
+     - 36.2
 
 The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
-both functional modes. Against release 1.0 the insertion at SS fell from
-340.1 to 330.6 ps and the port registers' arrival from 295.1 to 289.2 ps,
-so a top balanced to release 1.0's arrivals must move its budgets by about
-6 ps. The skew at SS rose from 65.8 to 76.6 ps, 3.4 ps under its limit: the
-macro clock pins lead the flop mean by 39.8 to 55.3 ps at SS (18.3 to
-27.7 ps at FF), because the macro branch is tuned on placement estimates
-and the routed flop tree came out later than estimated. The register
-port's registers see ``cfg_clk`` 126.2 ps after the pin at SS, 93.1 ps at TT
-and 75.4 ps at FF, and in scan shift the port registers see ``scan_clk``
-344.7 ps, 262.9 ps and 218.5 ps after it (run 16's sign-off).
+both functional modes. Against release 1.1 the insertion at SS fell from
+330.6 to 324.0 ps on ``clk_a`` and rose from 330.5 to 333.4 ps on
+``clk_b``, and the port registers' arrival moved from 289.2 to 288.1 ps on
+``clk_a`` and to 297.2 ps on ``clk_b``, so a top balanced to release 1.1's
+arrivals must move its ``clk_b`` budgets by about 8 ps. The two pins' nets
+to their clock gates route differently (8.3 and 10.9 fF at SS), which sets
+``clk_b`` 9.4 ps behind ``clk_a`` at every sink. The skew at SS fell from
+76.6 to 62.1 ps: the macro clock pins lead the flop mean by 33.0 to
+46.3 ps at SS (6.5 to 23.7 ps at FF), since the macro branch is now tuned
+with clock wires fitted to the extraction. The register port's registers
+see ``cfg_clk`` 129.1 ps after the pin at SS, 95.1 ps at TT and 76.7 ps at
+FF, and in scan shift the port registers see ``scan_clk`` 346.0 ps,
+263.7 ps and 219.0 ps after it (run 20's sign-off).
 
-With ideal 50% PLL clocks the shortest phase at the switch output is 474.8 ps
-at SS and 486.2 ps at FF on run 16's database (``make sim-rate-switch``
-inside run 16's ``make signoff``). The limit is 450 ps, so duty cycle error
-and jitter at the PLL pins must stay within 24.8 ps at SS. The same check's
+With ideal 50% PLL clocks the shortest phase at the switch output is 474.7 ps
+at SS and 486.3 ps at FF on run 20's database (``make sim-rate-switch``
+inside run 20's ``make signoff``). The limit is 450 ps, so duty cycle error
+and jitter at the PLL pins must stay within 24.7 ps at SS. The same check's
 estimate with 5% OCV on the switch path, which it prints and does not
-judge, is 465.7 ps at SS, which leaves 15.7 ps. The record of this
+judge, is 465.8 ps at SS, which leaves 15.8 ps. The record of this
 simulation at spread phase offsets on earlier databases is run record "Run
 11: rate switch at spread phase offsets, run 06's database".
 
@@ -305,13 +307,13 @@ modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
 live value. They keep a bound of one ``scan_clk`` period, and their hold
 checks are cut. ``scan_mode`` must be static in every mode.
 
-Run 16's sign-off met every budget. The worst hold slack is +7.4 ps at FF
+Run 20's sign-off met every budget. The worst hold slack is +6.0 ps at FF
 in every mode (release 1.0: +4.8 ps in scan shift, +5.5 ps in the
 functional modes). The timing models of ``make views`` leave at least
-45.4 ps of hold margin at FF against the budget of 0, on the register
-port's inputs (release 1.0: 34.6 ps on the band inputs), and the smallest
-setup margin is 259.8 ps on the stream outputs at SS
-(``build/views/port_budgets.txt``, run 16). Hold inside the block is timed with the block alone; flat timing
+45.8 ps of hold margin at FF against the budget of 0, on the band inputs
+(release 1.1: 45.4 ps on the register port's inputs), and the smallest
+setup margin is 267.7 ps on the stream outputs at SS
+(``build/views/port_budgets.txt``, run 20). Hold inside the block is timed with the block alone; flat timing
 at the top, with the chip's own parasitics and clock arrival, may read a
 few picoseconds less, so the top should check hold on the block's registers
 flat or with these margins in mind.
@@ -322,7 +324,7 @@ Scan
 Scan shift runs at 100 MHz on ``scan_clk`` with ``scan_mode`` and
 ``scan_en`` high. There are 16 chains, each from ``scan_in[n]`` to
 ``scan_out[n]``: chains 0 to 14 hold 603 or 604 core flops each and chain 15
-holds the register port's 94 flops (runs 12 and 16). The scan flops have an
+holds the register port's 94 flops (run 20). The scan flops have an
 inverted output only, so every chain inverts at every flop. The four flops
 of the clock switch run on the PLL clocks and are on no chain, and neither
 are the synchronisers' first stages.
@@ -400,7 +402,7 @@ moving the clock, so the stream must be enabled again after it too. A RATE
 write during a core reset completes the switch and is acknowledged, and a
 cfg reset during a switch lets it complete with the new select kept.
 
-In run 16 the new clock reached the flops within 4.99 ``clk_b`` cycles of
+In run 20 the new clock reached the flops within 5.03 ``clk_b`` cycles of
 the select's change (limit 8), switching both ways at 10 phase offsets per
 corner, at SS and FF. The register port's own steps (the hold handshake and the status
 synchronisers on ``cfg_clk``) add to that before the acknowledge.
@@ -413,9 +415,9 @@ and are estimates:
 
 * every timing path that touches a macro, with the macros' own delays
   derated by 10% either way in every corner,
-* the macro clock lead (39.8 to 55.3 ps at SS and 18.3 to 27.7 ps at FF
-  in run 16) and the hold at the macro inputs,
-* the power, 54.3 mW at TT on the workload in run 16's sign-off (6.0 mW
+* the macro clock lead (33.0 to 46.3 ps at SS and 6.5 to 23.7 ps at FF
+  in run 20) and the hold at the macro inputs,
+* the power, 54.2 mW at TT on the workload in run 20's sign-off (6.0 mW
   in the clock network, 12.4 mW sequential, 9.7 mW combinational), of which
   26.1 mW is in the macros, at the requirements' figures of 1.6 mW per
   256x64, 1.0 mW per 256x32 and 1.4 mW per two-port 128x64 macro (the

@@ -552,7 +552,8 @@ plus the macros, over 0.56 gives 30,812 um2. At a height of 1.25 times the
 width, rounded down to the site and row grid, that is a core of 156.978 um
 by 196.020 um, and with the 2.16 um margin a die of 161.298 um by
 200.340 um, 32,314 um2 against the release's goal of 32,650 um2 and the
-outline goal of 33,960 um2.
+outline goal of 33,960 um2. Release 1.2 routed at 56.1% on it (run record
+"Run 20: release 1.2").
 
 The macros leave about 23,000 um2 of the core free, which the cells fill to
 about 35% at placement (run 12: 8,082 um2 over 22,971 um2, a target of
@@ -627,7 +628,9 @@ read release 1.1's routed leads up to 15 ps short, so that they came out
 at 39.8 to 55.3 ps and the skew at 76.6 ps. The branch is now tuned with
 clock wires of 0.9 times M5's resistance and 0.65 times its capacitance,
 which matched every extracted lead of release 1.1 within 3 ps, into a
-window of 32 to 42 ps (run record "Run 17: where release 1.1's area goes"). The rule is
+window of 32 to 42 ps (run record "Run 17: where release 1.1's area goes").
+Release 1.2's routed leads are 33.0 to 46.3 ps and its skew 62.1 ps at SS
+(run record "Run 20: release 1.2"). The rule is
 therefore the timing itself: every path into and out of a macro meets setup
 at SS and hold at FF in every mode with the lead that the routed tree gives,
 as sign-off checks, and the lead is reported, not bounded. Every macro
@@ -692,18 +695,19 @@ covers carry live data in almost every clock: the band inputs are valid in
 
 Power is judged at TT on the workload's activity, with each SRAM at the
 requirements' estimate (1.6 mW a 256x64, 1.0 mW a 256x32, 1.4 mW a two-port
-128x64 macro, 26.0 mW in all). Release 1.1's target is at most 55.0 mW.
-At sign-off on release 1.1's layout (run record "Run 16: release 1.1"):
+128x64 macro, 26.0 mW in all). The target is at most 55.0 mW since release
+1.1. At sign-off on each release's layout (run records "Run 16: release
+1.1" and "Run 20: release 1.2"):
 
-=====================================  ========  ==========
-Class (mW, TT, workload)               1.0       1.1
-=====================================  ========  ==========
-clock network                          12.2      6.0
-sequential                             12.4      12.4
-combinational                          9.8       9.7
-SRAM estimates                         26.1      26.1
-total                                  60.5      54.3
-=====================================  ========  ==========
+=====================================  ========  ==========  ==========
+Class (mW, TT, workload)               1.0       1.1         1.2
+=====================================  ========  ==========  ==========
+clock network                          12.2      6.0         6.0
+sequential                             12.4      12.4        12.4
+combinational                          9.8       9.7         9.7
+SRAM estimates                         26.1      26.1        26.1
+total                                  60.5      54.3        54.2
+=====================================  ========  ==========  ==========
 
 Leakage is 0.1 mW of it. The flops' own clock pins take 7.4 mW of the
 sequential class whatever the tree (run 13), so further savings would come

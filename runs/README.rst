@@ -272,6 +272,28 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 30,676
      - 56.3 at global routing (cells 8,689.5 um2)
      - 
+   * - 19 first release build of 1.2, fresh clone, empty build
+     - 5aa7f5f
+     - GDS, signoff run (PASS), own checks (all passed)
+     - +52.3
+     - 0
+     - +2.0 (scan shift, FF; under release 1.0's +4.8)
+     - 0
+     - 0
+     - 30,771
+     - 56.0 routed (cells 8,662 um2)
+     - 54.1 (clock 6.0, sequential 12.4, combinational 9.6, SRAM 26.1)
+   * - 20 release 1.2: area recovery, ECO at its margins, fresh clone, empty build
+     - 4edabf4
+     - GDS, signoff run (PASS), own checks
+     - +44.7
+     - 0
+     - +6.0 (FF, every mode)
+     - 0
+     - 0
+     - 30,771
+     - 56.1 routed (cells 8,680 um2)
+     - 54.2 (clock 6.0, sequential 12.4, combinational 9.7, SRAM 26.1)
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.
