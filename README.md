@@ -10,50 +10,61 @@ correlates them and steps one band's taps by sign-LMS every 4,096 clocks. The
 block is one flat level, `seille_hfb`, in ASAP7 at a 1.0 GHz core clock
 (`clk_a`) and a 0.8 GHz alternate rate (`clk_b`), with full scan.
 
-![Routed database (run 16, release 1.1): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
+![Routed database (run 20, release 1.2): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
 
-The design is signed off at the level `seille_hfb`. Release 1.1 is commit
-cdb482f: run 16, `make signoff SIGNOFF_RUN_ARGS=--record` on a fresh clone
+The design is signed off at the level `seille_hfb`. Release 1.2 is commit
+4edabf4: run 20, `make signoff SIGNOFF_RUN_ARGS=--record` on a fresh clone
 of that commit with an empty build folder, rebuilt the block from synthesis
-to GDS, ended in SIGNOFF PASS with 54.3 mW at TT on the workload against
-the release's goal of at most 55.0 mW, and passed every own check. `signoff
-run signoff/seille_hfb.toml --release` on the same build also passed (see
-"Release 1.1" below). Figures below come from run 16 on commit cdb482f.
-Release 1.0 (commit 8888913, run 12, 60.5 mW) stays buildable from its
-commit.
+to GDS and ended in SIGNOFF PASS with a die of 32,314 um2 against the
+release's goal of at most 32,650 um2 and 54.2 mW at TT on the workload
+against the goal of at most 55.0 mW (see "Release 1.2" below). Figures
+below come from run 20 on commit 4edabf4 unless a row names another run.
+One of release 1.2's own targets is missed: the insertion delay in the
+alternate rate is 333.4 ps, 2.8 ps over release 1.1's (see "What is closed
+and what is open").
 
-Release 1.1 took 6.3 mW out of the block without changing what it does: the
-RTL is frozen since run 05, and only the clock tree, the ECO's reading of
-the constraints and the flow's own hold margins on the shift-mode inputs
-changed (run records "Run 13: power breakdown of release 1.0" to "Run 16:
-release 1.1"). The outline is a die of 163.242 x 202.770 um (33,101 um2,
-goal at most 33,960 um2) around a core of 158.922 x 198.450 um.
+Release 1.2 recovers area without changing what the block does. The RTL
+is frozen since run 05; the flow sizes the core from the cells' measured
+growth, drops the endcaps, builds the scan-enable tree from smaller
+buffers, repairs hold to 9 ps before routing and lets the ECO, now acting at
+its margins, lift what routing leaves (run records "Run 17: where release
+1.1's area goes" to "Run 20: release 1.2"). The die is 161.298 x 200.340 um
+around a core of 156.978 x 196.020 um.
+
+| Release | Commit | Run | Die (um2) | Core (um2) | Utilization, routed | Cell area (um2) | Power (mW) |
+|---|---|---|---|---|---|---|---|
+| 1.2 | 4edabf4 | 20 | 32,314 | 30,771 | 56.1% | 8,583.0 | 54.2 |
+| 1.1 | cdb482f | 16 | 33,101 | 31,538 | 55.2% | 8,684.7 | 54.3 |
+| 1.0 | 8888913 | 12 | 33,101 | 31,538 | 56.2% | | 60.5 |
+
+Cell area is sign-off's (`cell_area_um2`, taps left out); utilization is
+the project's floorplan check, which counts taps and macros.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Output samples per 1,000 core clocks | at least 2,000 | 2,000 | bench `test=workload`, run 16 |
-| Clocks between tap swaps of successive bands | at most 4,096 | 4,096 | bench `test=workload`, run 16 |
-| Latency at w = 0, d = 3, full span | at most 8 clocks | 8 | bench `test=workload`, run 16 |
-| Latency, alternate rate | equal to full span | 8 | bench `test=alt_rate`, run 16 |
-| Power at TT on the workload, SRAMs at the estimates | at most 55.0 mW (release 1.1's goal) | 54.3 mW: clock 6.0, sequential 12.4, combinational 9.7, SRAM estimates 26.1 (1.0: 60.5) | signoff, run 16 |
-| Setup in every mode and corner, routed | no negative slack | +22.2 ps worst (SS, full span) | signoff, run 16 |
-| Hold in every mode and corner, routed | no negative slack, and no lower than 1.0's | +7.4 ps worst, at FF in every mode (1.0: +4.8 ps in scan shift, +5.5 ps functional) | signoff, run 16 |
-| Insertion delay from each PLL pin | at most 350 ps, and no higher than 1.0's 340.1 ps | 330.6 ps at SS, 207.6 ps at FF, routed and extracted (1.0: 340.1 and 217.3) | `flow/report_clocks.tcl`, run 16 |
-| Skew over flops and macro clock pins | at most 80 ps | 76.6 ps at SS, 41.5 ps at FF (1.0: 65.8 and 46.8) | `flow/report_clocks.tcl`, run 16 |
-| Macro clock lead | reported; macro paths must meet timing | 39.8 to 55.3 ps at SS (18.3 to 27.7 ps at FF), every macro path met | `flow/report_clocks.tcl` and signoff, run 16 |
-| Clock-pin slew at TT | at most 60 ps | 39.8 ps | signoff, run 16 |
-| Utilization, routed | 56% +- 1 | 55.2%; 53.7% placed | `scripts/check_floorplan.tcl`, run 16 |
-| Die area | at most 33,960 um2 | 33,101 um2 | signoff goals, run 16 |
-| Core aspect | 1.25 | 158.922 x 198.450 um, 1.249 | run 16 |
-| SLVT share of placed cells | at most 28% | 2.03% (1,152 of 56,869) | run 16 |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | signoff, run 16 |
-| Static IR drop per rail | at most 3% | 1.78% VDD, 0.94% VSS, fed at the worst placement on the assumed bump array | signoff, run 16 |
-| Scan-hop slew at SS | at most 320 ps | no pin over the limit | signoff, run 16 |
-| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | shortest phase 474.8 ps at SS (486.2 ps at FF), new clock within 4.99 `clk_b` cycles, both ways, 10 phase offsets a corner | `scripts/rate_switch/check.py`, run 16 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches | signoff, run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the survivor proved equal) | signoff and `make proofs`, run 16 |
+| Output samples per 1,000 core clocks | at least 2,000 | 2,000 | bench `test=workload`, run 20 |
+| Clocks between tap swaps of successive bands | at most 4,096 | 4,096 | bench `test=workload`, run 20 |
+| Latency at w = 0, d = 3, full span | at most 8 clocks | 8 | bench `test=workload`, run 20 |
+| Latency, alternate rate | equal to full span | 8 | bench `test=alt_rate`, run 20 |
+| Die area | at most 33,960 um2; release 1.2's goal at most 32,650 um2 | 32,314 um2 (1.1: 33,101) | signoff goals, run 20 |
+| Utilization, routed | 56% +- 0.5 | 56.1% | `scripts/check_floorplan.tcl`, run 20 |
+| Core aspect | 1.25 | 156.978 x 196.020 um, 1.249 | run 20 |
+| Power at TT on the workload, SRAMs at the estimates | at most 55.0 mW | 54.2 mW: clock 6.0, sequential 12.4, combinational 9.7, SRAM estimates 26.1 (1.1: 54.3) | signoff, run 20 |
+| Setup in every mode and corner, routed | no negative slack, and no lower than 1.1's +22.2 ps | +44.7 ps worst (SS, full span) | signoff, run 20 |
+| Hold in every mode and corner, routed | no negative slack, and no lower than 1.0's (+4.8 ps in scan shift, +5.5 ps functional) | +6.0 ps worst, at FF in every mode | signoff, run 20 |
+| Insertion delay from each PLL pin | at most 350 ps, and no higher than 1.1's 330.6 ps | 324.0 ps at SS in full span, **333.4 ps at SS in the alternate rate (miss)**, 205.8 and 212.2 ps at FF | `flow/report_clocks.tcl`, run 20 |
+| Skew over flops and macro clock pins | at most 80 ps; release 1.2 aims at 70 ps | 62.1 ps at SS in both functional modes, 36.2 ps at FF (1.1: 76.6 and 41.5) | `flow/report_clocks.tcl`, run 20 |
+| Macro clock lead | reported; macro paths must meet timing | 33.0 to 46.3 ps at SS (6.5 to 23.7 ps at FF), every macro path met | `flow/report_clocks.tcl` and signoff, run 20 |
+| Clock-pin slew at TT | at most 60 ps | 59.6 ps | signoff, run 20 |
+| SLVT share of placed cells | at most 28% | 1.78% (1,003 of 56,304) | run 20 |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | signoff, run 20 |
+| Static IR drop per rail | at most 3% | 1.92% VDD, 1.40% VSS, fed at the worst placement on the assumed bump array | signoff, run 20 |
+| Scan-hop slew at SS | at most 320 ps | no pin over the limit | signoff, run 20 |
+| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | shortest phase 474.7 ps at SS (486.3 ps at FF), new clock within 5.03 `clk_b` cycles, both ways, 10 phase offsets a corner | `scripts/rate_switch/check.py`, run 20 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches | signoff, run 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the survivor proved equal) | signoff and `make proofs`, run 20 |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
@@ -63,8 +74,8 @@ Closed:
 
 - Specification, interface specification with the host's calibration
   caveat, integration notes and design review (`doc/`), with the second
-  review's cases S2 to S5, the closure findings C1 to C9 and the findings
-  on release 1.0, D1 to D4, covered.
+  review's cases S2 to S5, the closure findings C1 to C9, the findings on
+  release 1.0, D1 to D4, and those on release 1.1, E1 to E3, covered.
 - Bit-exact reference model in Python and SystemVerilog (`model/`), with its
   own self-test and a cross-check between the two.
 - Full-size RTL at TAPS = 4 (`rtl/`, frozen) and a testbench written from the
@@ -74,33 +85,55 @@ Closed:
   `test=switch_resets` run inside `test=core_reset` and `test=rate_switch`.
 - Our own flow from synthesis to GDS (`flow/`): SRAM power at the
   estimates, M8 and M9 straps for the IR limit, feed points at the block's
-  worst placement on the bump array, the core sized for the cells' growth to
-  routing, the placer's density from the free area, scan chains in
-  north-south strips with synchroniser first stages off them, hold repair
-  against every mode's port budgets (the shift-mode inputs 10 ps past
-  theirs), a clock tree of 20-flop clusters with no dummy loads, and an ECO
-  that times each mode's sign-off constraints one corner a session, with
-  the parasitics read before the constraints as sign-off reads them.
-- Power: 54.3 mW at TT on the workload in run 16 against the goal of 55.0
-  mW, from 60.5 mW in release 1.0, all of it taken out of the clock network
-  (run records "Run 13: power breakdown of release 1.0" and "Run 14: clock
-  tree for power"); `make power-breakdown` splits it by unit and class.
-- Sign-off: SIGNOFF PASS in run 16, with every mode and corner, from an
-  empty build (29 checks with `--release`). `runs/signoff.csv` is
-  recorded from that run.
+  worst placement on the bump array, the core sized for the cells' measured
+  growth to routing, the placer's density from the free area, taps without
+  endcaps, a scan-enable tree of BUFx4f cells, scan chains in north-south
+  strips with synchroniser first stages off them, hold repair against every
+  mode's port budgets (the shift-mode inputs 10 ps past theirs), a clock
+  tree of 20-flop clusters with no dummy loads and a macro branch tuned with
+  clock wires fitted to the extraction, and an ECO that times each mode's
+  sign-off constraints one corner a session, acts at margins of 4 ps for
+  setup and 6 ps for hold, and times every mode at both corners again after
+  its swaps.
+- Area: the die is 787 um2 (2.4%) smaller than release 1.1's, at 56.1%
+  routed utilization; `make area-breakdown` lists the cells that each stage
+  adds, by cause (run records "Run 17: where release 1.1's area goes" and
+  "Run 20: release 1.2").
+- Power: 54.2 mW at TT on the workload against the goal of 55.0 mW;
+  `make power-breakdown` splits it by unit and class.
+- Sign-off: SIGNOFF PASS in run 20, with every mode and corner, from an
+  empty build. `runs/signoff.csv` is recorded from that run.
 - Own checks of `make signoff`, each with a bad input that it refuses: the
   floorplan and utilization check, chain trace, clock-tree targets, the
   four-state Icarus run, the scan shift simulation, the rate-switch
   simulation, the hand-off views (`make views`, `make views-check`,
   `make views-cases`), the mutant proof (`make proofs`) and the bench's bad
-  inputs (`make bench-cases`). All passed in run 16.
+  inputs (`make bench-cases`). All passed in run 20.
 - Hand-off views built by `make views` from the routed database, read back
   by the tools that consume them, with port budgets that agree with the
   specification's (`build/views/port_budgets.txt`).
 
-Open, and listed with their reasons (none of them is a sign-off, own-check
-or release 1.1 target miss, and `signoff/pending` is empty):
+Open, and listed with their reasons (`signoff/pending` is empty, since no
+check of the sign-off command fails):
 
+- Release 1.2 target missed: the insertion delay at SS in the alternate
+  rate is 333.4 ps, 2.8 ps over release 1.1's 330.6 ps and 16.6 ps under
+  the 350 ps limit. Every sink sees `clk_b` about 9.4 ps later than `clk_a`,
+  because the routed net from the `clk_b` pin to its clock gate carries
+  10.9 fF against 8.3 fF for `clk_a` on the same 79.6 um run (runs 19 and
+  20). The two pin nets are routed as signals, without a rule of their
+  own; giving them one changes the flow and waits for the next release.
+- Thin margins that the top must know: the clock-pin slew at TT is 59.6 ps
+  against its 60 ps limit (run 19 read 46.6 ps with the same settings),
+  hold is +6.0 ps at FF (+0.5 ps over the functional bar), and every figure
+  that touches an SRAM rests on its typical-only views and estimated power
+  (integration notes, section "Estimates"). The power and area goals are
+  the releases' own; the locked limits set no power bar.
+- The macro branch's long nets carry no routing rule either: a study build
+  of the new outline (run 18's S1) routed one of them 33 ps slower than
+  the estimate, and its macros came out 2.4 to 16.3 ps ahead of the flops
+  where runs 19 and 20 read about 30 to 46 ps. The skew met its target in
+  every build.
 - Review case S1: the specified correlator cannot tell images from the wanted
   signal at one slice, and calibration drives designed taps away (run 02).
   No fix exists within the requirements as written; this needs the
@@ -120,18 +153,6 @@ or release 1.1 target miss, and `signoff/pending` is empty):
   still needs the agreement of the PLL and test-controller owners.
 - The flow does not repeat exactly from the clock-tree stage on (see
   "Repeatability" below).
-- The ECO's margins (`flow/eco.tcl`) are written in seconds while
-  `find_timing_paths -slack_max` takes ps, so it acts only on violations,
-  not at its 5 ps hold and 4 ps setup margins (run record "Run 16: release
-  1.1", section "ECO and sign-off"). Release 1.1 needed no swap; the fix
-  changes the flow and waits for the next release.
-- Margins that the top must know: hold is +7.4 ps at FF, setup +22.2 ps at
-  SS (6.3 ps less than release 1.0's), the skew at SS 76.6 ps, 3.4 ps
-  under its limit (10.8 ps more than release 1.0's, from the macro
-  branch's lead), utilization 0.2 points above the floor of 55%, and every figure that touches an SRAM rests on its
-  typical-only views and estimated power (integration notes, section
-  "Estimates"). The power goal of 55.0 mW is the release's own; the locked
-  limits set no power bar.
 
 ## Repeatability
 
@@ -148,16 +169,20 @@ The results that follow spread: a second fresh build of commit f1641a3 at
 +28.5 ps), 0.3 ps less hold in scan shift at FF (+4.5 against +4.8 ps) and
 0.09 mm more wire than run 12 after routing. A figure in this README is
 that of the named run; another build of the same commit may differ by that
-much.
+much. Runs 19 and 20, whose settings differ only in the shift-mode early
+budget, read the clock-pin slew at TT at 46.6 and 59.6 ps and the skew at
+SS at 59.7 and 62.1 ps, so the tree stage's spread reaches further than the
+figures above on some targets.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit cdb482f. Its run is run 16 (run record "Run 16:
-release 1.1"): on a fresh clone of that commit with an empty build folder,
+Release 1.2 is commit 4edabf4. Its run is run 20 (run record "Run 20:
+release 1.2"): on a fresh clone of that commit with an empty build folder,
 `make signoff SIGNOFF_RUN_ARGS=--record` built the flow from synthesis to
-GDS in 83 minutes of stage time, ran the sign-off command (SIGNOFF PASS, 28
-checks passed, `power_mw` 54.27 against the goal of 55.0) and every own
-check, and ended with
+GDS in 70 minutes of stage time (142 minutes in all, part of it beside run
+19's own checks), ran the sign-off command (SIGNOFF PASS, 28
+checks passed, `die_area_um2` 32,314 against the goal of 32,650 and
+`power_mw` 54.20 against 55.0) and every own check, and ended with
 
 ```
 signoff: the command and every own check passed
@@ -167,23 +192,45 @@ Then `signoff run signoff/seille_hfb.toml --release` on the same build ended
 with:
 
 ```
-PASS  goals        6 of 6 items passed, 0 s
+PASS  goals        7 of 7 items passed, 0 s
 N/A   faults       no [[fault]] is listed for this run
 PASS  record       19 of 19 items passed, 0 s
-figures: bench_latency_clocks=8 bench_output_samples_per_kclk=2000 bench_tap_refresh_cycles=4096 synth_cells=48688 die_area_um2=33101 core_area_um2=31538 cell_area_um2=8684.7 wire_length_um=4.5502e+05 power_mw=54.272 period_ns=1 setup_slack_ns=0.022212 hold_slack_ns=0.007372 timed_endpoints=58743 exceptions=31 excepted_endpoints=1096 max_delays_ns=32.25 latency_mode_difference_clocks=0
+figures: bench_latency_clocks=8 bench_output_samples_per_kclk=2000 bench_tap_refresh_cycles=4096 synth_cells=48688 die_area_um2=32314 core_area_um2=30771 cell_area_um2=8583 wire_length_um=4.5119e+05 power_mw=54.201 period_ns=1 setup_slack_ns=0.044749 hold_slack_ns=0.006035 timed_endpoints=58743 exceptions=31 excepted_endpoints=1096 max_delays_ns=32.25 latency_mode_difference_clocks=0
 SIGNOFF PASS seille_hfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
+Every margin against release 1.1:
+
+| Figure | 1.1 (run 16) | 1.2 (run 20) |
+|---|---|---|
+| die | 33,101 um2 | 32,314 um2 |
+| utilization, routed | 55.2% | 56.1% |
+| power, TT | 54.3 mW | 54.2 mW |
+| setup, full span SS | +22.2 ps | +44.7 ps |
+| hold, functional modes, FF | +7.4 ps | +6.0 ps |
+| hold, scan shift, FF | +7.4 ps | +6.0 ps |
+| insertion delay, SS, full span / alternate rate | 330.6 / 330.5 ps | 324.0 / 333.4 ps |
+| skew, SS | 76.6 ps | 62.1 ps |
+| clock-pin slew, TT | 39.8 ps | 59.6 ps |
+| IR drop, VDD | 1.78% | 1.92% |
+| SLVT share | 2.03% | 1.78% |
+| wire | 455.0 mm | 451.2 mm |
+
 Signed off: the RTL, the layout and its constraints in the modes full_span,
 alt_rate and scan_shift at every corner that the locked limits name, the
-power goal at TT on the workload, and the hand-off views that `make views`
-builds from that layout. Commits after cdb482f change only records and
-documents; the README names the commit of any later run.
+area and power goals, and the hand-off views that `make views` builds from
+that layout. Release 1.2 is not fully at its own targets: the alternate
+rate's insertion delay stands 2.8 ps over release 1.1's. Commits after
+4edabf4 change only records and documents.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 8888913 (run 12, run record "Run 12: release run"):
-SIGNOFF PASS, also with `--release`, and every own check, at 60.5 mW.
+- Release 1.1 is commit cdb482f (run 16, run record "Run 16: release 1.1"):
+  SIGNOFF PASS, also with `--release`, and every own check, at 54.3 mW and
+  33,101 um2.
+- Release 1.0 is commit 8888913 (run 12, run record "Run 12: release run"):
+  SIGNOFF PASS, also with `--release`, and every own check, at 60.5 mW and
+  33,101 um2.
 
 ## Using the repository
 
