@@ -7,9 +7,12 @@ started at 16:27 while run 19's own checks were still running. The flow
 took 70 minutes of stage time. The sign-off command ended in SIGNOFF PASS
 at the level ``seille_hfb`` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable), with ``die_area_um2`` at 32,314
-against the 32,650 um2 goal and ``power_mw`` at 54.20 against 55.0. The
-result of the own checks and of ``--release`` is in the README, section
-"Release 1.2".
+against the 32,650 um2 goal and ``power_mw`` at 54.20 against 55.0. Every
+own check passed, the hand-off views among them (``make views``,
+``views-check`` and ``views-cases``), and the run ended after 142 minutes
+with ``signoff: the command and every own check passed``. ``signoff run
+signoff/seille_hfb.toml --release`` on the same build also ended in SIGNOFF
+PASS (29 checks, the ``record`` check's 19 figures among them).
 
 Changes since release 1.1
 -------------------------

@@ -285,7 +285,7 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 54.1 (clock 6.0, sequential 12.4, combinational 9.6, SRAM 26.1)
    * - 20 release 1.2: area recovery, ECO at its margins, fresh clone, empty build
      - 4edabf4
-     - GDS, signoff run (PASS), own checks
+     - GDS, signoff run (PASS, also ``--release``), own checks (all passed)
      - +44.7
      - 0
      - +6.0 (FF, every mode)
