@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Timing ECO sessions, one for each mode at each corner, each adding to the
-# swaps of the last. The slow sessions list the setup-critical cells that
-# the fast ones leave alone.
+# Timing ECO sessions: the macro lead trim, then one session for each mode
+# at each corner, each adding to the swaps of the last. The slow sessions
+# list the setup-critical cells that the fast ones leave alone.
 set -euo pipefail
 openroad="$1"
 rm -f "$FLOW_BUILD/eco_setup_critical.txt"
@@ -12,14 +12,12 @@ for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,
     python3 scripts/lib_views/icg_open.py "$lib" "$FLOW_BUILD/lib_views/$(basename "$lib")"
 done
 
-first=1
+# The macro lead trim extracts the routed database and opens the list of
+# swaps.
+rm -f "$FLOW_BUILD/eco_swaps.txt" "$FLOW_BUILD/eco.spef"
+$openroad flow/eco_lead.tcl
 for mode in full_span alt_rate scan_shift; do
-    if [ $first = 1 ]; then
-        env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=slow FLOW_ECO_FIRST=1 $openroad flow/eco.tcl
-        first=0
-    else
-        env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=slow $openroad flow/eco.tcl
-    fi
+    env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=slow $openroad flow/eco.tcl
 done
 for mode in full_span alt_rate scan_shift; do
     env FLOW_ECO_MODE=$mode FLOW_ECO_CORNER=fast $openroad flow/eco.tcl

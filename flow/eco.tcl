@@ -33,29 +33,20 @@ file mkdir $report_dir
 # Earlier swaps
 set swaps {}
 set listing_file $build_dir/eco_swaps.txt
-if {[info exists ::env(FLOW_ECO_FIRST)]} {
-  file delete $listing_file
-} else {
-  set listing [open $listing_file]
-  while {[gets $listing line] >= 0} {
-    lassign $line name master_name
-    [$block findInst $name] swapMaster [$db findMaster $master_name]
-    dict set swaps $name $master_name
-  }
-  close $listing
+set listing [open $listing_file]
+while {[gets $listing line] >= 0} {
+  lassign $line name master_name
+  [$block findInst $name] swapMaster [$db findMaster $master_name]
+  dict set swaps $name $master_name
 }
+close $listing
 
 # Extraction
 # The kit's rules hold one RC corner, which both library corners read. The
-# timer sees the extraction only through a SPEF written and read back, and
-# the first session's SPEF serves the others.
+# timer sees the extraction only through a SPEF written and read back: the
+# macro lead trim (flow/eco_lead.tcl) extracts and writes it, and its swaps,
+# which change no wire, open the list above.
 set spef $build_dir/eco.spef
-if {[info exists ::env(FLOW_ECO_FIRST)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules \
-    -corner_cnt 1 -max_res 50 -coupling_threshold 0.1 -cc_model 12 -context_depth 5
-  write_spef $spef
-}
 read_spef $spef
 
 # The constraints come after the parasitics, as at sign-off: the port

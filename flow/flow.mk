@@ -149,7 +149,7 @@ flow-detail-route: flow-global-route
 flow-eco: flow-detail-route
 	@$(FLOW_STAGE) eco_leaf $(FLOW_BUILD)/clock_leaf.odb $(FLOW_BUILD)/detail_route.odb flow/eco_leaf.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/eco_leaf.tcl
-	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/clock_leaf.odb flow/eco.tcl flow/eco.sh scripts/lib_views/icg_open.py $(FLOW_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/clock_leaf.odb flow/eco_lead.tcl flow/eco.tcl flow/eco.sh scripts/lib_views/icg_open.py $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- flow/eco.sh "$(FLOW_OPENROAD)"
 	@$(FLOW_STAGE) eco_apply $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/clock_leaf.odb $(FLOW_BUILD)/eco_swaps.txt flow/eco_apply.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	  -- $(FLOW_OPENROAD) flow/eco_apply.tcl

@@ -182,7 +182,8 @@ puts [exec cat $summary]
 # With FLOW_CLOCK_LIMITS set the session fails on any tree target missed.
 # The macros' own setup and hold paths are judged at SS and FF in every mode
 # by sign-off's timing checks; the lead at SS is held to the window that the
-# tree stage tunes it into, so that the estimate it is tuned on is checked.
+# tree stage tunes it into and the ECO's lead trim (flow/eco_lead.tcl) keeps
+# it in, so that the routed tree is checked against it.
 if {[info exists ::env(FLOW_CLOCK_LIMITS)] && $clock ne "scan_clk"} {
   set failures 0
   proc verdict {item ok value limit} {

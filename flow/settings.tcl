@@ -168,7 +168,11 @@ set clock_wire_rc {0.012582 0.083155 0.014795 0.160546}
 set clock_port_corridor_layers {M4}
 
 # Macro branch (flow/cts.tcl): the window of the macros' lead over the flop
-# mean at SS, judged with the clock wires above.
+# mean at SS, judged with the clock wires above. The tree stage tunes the
+# leads into it on placement estimates; the first ECO session
+# (flow/eco_lead.tcl) reads them on the routed, extracted database and trims
+# any macro outside it by threshold-voltage swaps on its own branch's
+# buffers (run 23's estimate missed the north snapshot macros by 8 ps).
 # The skew at SS is the flops' spread above their mean (21.4 ps in release
 # 1.1) plus the largest lead, so a window of 32 to 42 ps keeps it near
 # 64 ps, under the 70 ps that releases 1.2 and 1.3 aim at.
