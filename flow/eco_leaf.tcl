@@ -111,6 +111,25 @@ if {[info exists ::env(FLOW_LEAF_APPLY)]} {
       }
     }
   }
+  # Pins that an earlier apply session's router found without an access
+  # point (DRT-1231), on nets that the repair did not touch: their nets are
+  # routed again as well (see the find session below).
+  set reroute_file $build_dir/eco_leaf_reroute.txt
+  if {[file exists $reroute_file]} {
+    set listing [open $reroute_file]
+    while {[gets $listing pin_name] >= 0} {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]] eq "NULL"} {
+        error "eco_leaf: $reroute_file names $pin_name, which the database lacks"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+    close $listing
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -173,4 +192,34 @@ foreach item $upsized {
   puts $listing $item
 }
 close $listing
-exec env FLOW_LEAF_APPLY=1 openroad -no_init -exit flow/eco_leaf.tcl >@ stdout 2>@ stderr
+
+# The upsizing is applied in a session of its own. Its detailed routing can
+# stop on a pin without an access point (DRT-1231) on a net that the repair
+# did not touch, as a test with a leaf limit of 33 ps did on run 23's routed
+# database. That pin's net then loses its wire too, and the session is run
+# again from the routed database, up to three times.
+set reroute_file $build_dir/eco_leaf_reroute.txt
+file delete $reroute_file
+set applied 0
+for {set attempt 1} {$attempt <= 3 && !$applied} {incr attempt} {
+  set apply_log $report_dir/eco_leaf_apply_$attempt.log
+  set failed [catch {exec env FLOW_LEAF_APPLY=1 openroad -no_init -exit flow/eco_leaf.tcl > $apply_log 2>@1}]
+  puts [exec tail -n 20 $apply_log]
+  if {!$failed} {
+    set applied 1
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $apply_log]]
+  if {![llength $pins]} {
+    error "eco_leaf: the apply session failed (see $apply_log)"
+  }
+  set listing [open $reroute_file a]
+  foreach {match pin_name} $pins {
+    puts $listing $pin_name
+    puts "eco_leaf: attempt $attempt, $pin_name has no access point; its net is routed again"
+  }
+  close $listing
+}
+if {!$applied} {
+  error "eco_leaf: the apply session failed three times (see $report_dir/eco_leaf_apply_*.log)"
+}
