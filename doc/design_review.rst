@@ -444,11 +444,16 @@ clock nets") gave the findings below. None changed the RTL or the outline.
        routed database and fails over 50 ps, the ECO stage upsizes any
        leaf driver whose flops see more than 45 ps at TT, and sign-off has
        a goal of 50 ps on ``clock_slew_ps``. Run 23 reads 36.1 ps at
-       sign-off and 35.3 ps in its second build, and 37.5 ps in the
-       flow's report, where the worst pin is a tap memory's ``wclk``. No
-       leaf needed the ECO.
+       sign-off and 35.3 ps in its second build, run 25 36.1 ps in both,
+       and the flow's report 37.5 ps, where the worst pin is a tap
+       memory's ``wclk``. No leaf of a build needed the ECO. Run with a
+       study limit of 33 ps on run 23's routed database, the stage upsized
+       two leaf drivers, lowering their flops' slew by 1.9 and 3.0 ps, and
+       routed clean after one new attempt on a pin without an access
+       point.
      - Run records "Run 22: the clock rule judged at global routing and
-       routed" and "Run 23: release 1.3's builds", and
+       routed", "Run 23: release 1.3's builds", "Run 24: macro lead trim on
+       the routed database" and "Run 25: release 1.3", and
        ``tests/cases/clock_slew_tight_limit.tcl``
    * - F2
      - Clock nets were routed as signals. The two PLL pin nets differed by
@@ -466,12 +471,17 @@ clock nets") gave the findings below. None changed the RTL or the outline.
        extraction of the ruled nets. Both pin nets run 82.5 um on M6
        (8.93 and 9.75 fF), the modes' mean flop arrival at SS is 2.2 ps
        apart (9.4 ps in run 20), and the insertion at SS is 326.0 and
-       328.3 ps. The macro leads still miss their window in both builds,
-       33.2 to 49.5 ps against 32 to 42 ps, which stays open in
-       ``signoff/pending``.
+       328.3 ps. The tree stage's estimate left the four north snapshot
+       macros 8 ps further ahead than it aimed (run 23, 33.2 to 49.5 ps
+       against the window of 32 to 42 ps). The timing ECO's first session
+       reads the leads on the routed, extracted database and trims a
+       macro outside the window by flavour swaps on its own branch: one
+       delay buffer of each of the four became RVT, and both builds of
+       release 1.3 read 33.2 to 40.9 ps and 58.7 ps of skew at SS.
      - Run records "Run 22: the clock rule judged at global routing and
-       routed" and "Run 23: release 1.3's builds" (``scripts/clock_nets.tcl``,
-       ``scripts/clock_rc.py``)
+       routed", "Run 23: release 1.3's builds" (``scripts/clock_nets.tcl``,
+       ``scripts/clock_rc.py``), "Run 24: macro lead trim on the routed
+       database" and "Run 25: release 1.3"
    * - F3
      - The spread of a rebuild was not measured. Run 20's record called
        runs 19 and 20 two builds with the same settings, but they differ
@@ -480,9 +490,10 @@ clock nets") gave the findings below. None changed the RTL or the outline.
      - Run 20's record and the README's section "Repeatability" say so.
        Two builds of commit 89eea1a from empty folders differ by at most
        0.4 ps in insertion, 0.1 ps in skew and lead, 0.8 ps in clock-pin
-       slew at TT, 4.1 ps in setup and 0.2 ps in hold.
-     - Run record "Run 23: release 1.3's builds", section "Spread of one
-       commit"
+       slew at TT, 4.1 ps in setup and 0.2 ps in hold. The two builds of
+       release 1.3's commit 1655014 wrote the same final layout.
+     - Run records "Run 23: release 1.3's builds" and "Run 25: release
+       1.3", sections "Spread of one commit"
    * - F4
      - The README had grown to about 17,700 characters.
      - minor

@@ -13,12 +13,12 @@ commit 4edabf4 with an empty build folder. That database passes every check
 of the sign-off command (SIGNOFF PASS). Release 1.2 shrinks the outline
 from release 1.1's 163.242 x 202.770 um to 161.298 x 200.340 um, so every
 pin, strap and feed point below has moved from release 1.1's place, and the
-block's clock arrivals have changed by a few ps. The section "Clocks" gives
-the clock routing and arrivals of run 23 instead, the build of release
-1.3's commit 89eea1a, which keeps the outline, pins and grid of release 1.2
-and also passes every check of the sign-off command. Release 1.3 is not
-finished (its macro clock lead misses its window), and its hand-off views
-were rebuilt from run 23's database.
+block's clock arrivals have changed by a few ps. The section "Clocks", the
+port budgets and margins and the estimates give the figures of run 25
+instead (run record "Run 25: release 1.3"), the release run of release
+1.3's commit 1655014, which keeps the outline, pins and grid of release 1.2
+and also passes every check of the sign-off command. The hand-off views
+were rebuilt from run 25's database.
 
 Outline and pins
 ----------------
@@ -185,12 +185,12 @@ double spacing (specification, section "Clock routing"). Both pin nets run
 on M6 for 82.5 um from the pins to the switch, with 8.93 and 9.75 fF of
 wire. The insertion delay below is the latest arrival at any sink of that
 tree (flops and macro clock pins), with the mode's 5% derates, measured by
-``flow/report_clocks.tcl`` on run 23's final database with extracted
+``flow/report_clocks.tcl`` on run 25's final database with extracted
 parasitics. The port-register column is the mean arrival at the registers
-behind the ports, midway between early and late, as run 23's sign-off
+behind the ports, midway between early and late, as run 25's sign-off
 computes it. This is the reference of every port budget below.
 
-.. list-table:: Core clock arrivals from the pin (run 23)
+.. list-table:: Core clock arrivals from the pin (run 25)
    :header-rows: 1
 
    * - Clock
@@ -204,51 +204,53 @@ computes it. This is the reference of every port budget below.
      - 326.0
      - 308.3
      - 288.2
-     - 67.2
+     - 58.7
    * - ``clk_a``
      - TT
      - 248.7
      - 233.4
      - 218.5
-     - 48.8
+     - 44.2
    * - ``clk_a``
      - FF
      - 206.5
      - 192.6
      - 180.6
-     - 38.0
+     - 36.5
    * - ``clk_b``
      - SS
      - 328.3
      - 310.5
      - 290.5
-     - 67.2
+     - 58.7
    * - ``clk_b``
      - TT
      - 250.3
      - 235.0
      - 220.2
-     - 48.8
+     - 44.2
    * - ``clk_b``
      - FF
      - 207.9
      - 194.0
      - 182.0
-     - 38.0
+     - 36.5
 
 The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
 both functional modes. Against release 1.2 (run 20) the port registers'
 arrival at SS is 288.2 ps on ``clk_a`` (288.1) and 290.5 ps on ``clk_b``
 (297.2), so a top balanced to release 1.2 must move its ``clk_b`` budgets
 by about 7 ps. ``clk_b`` now trails ``clk_a`` by 2.2 ps at every sink,
-where it trailed by 9.4 ps when its pin net ran on M4. The skew at SS rose
-from 62.1 to 67.2 ps, because the macro clock pins lead the flop mean by
-33.2 to 49.5 ps at SS (11.8 to 24.1 ps at FF). A second build of the same
-commit gave arrivals within 0.4 ps of these (run record "Run 23: release
-1.3's builds"). The register port's registers see ``cfg_clk`` 128.2 ps
+where it trailed by 9.4 ps when its pin net ran on M4. The skew at SS is
+58.7 ps (62.1 ps in release 1.2), set by the macro clock pins, which lead
+the flop mean by 33.2 to 40.9 ps at SS (11.8 to 22.6 ps at FF) after the
+lead trim of the timing ECO. A second build of the same commit wrote the
+same layout; run 23's two builds of one commit gave arrivals within 0.4 ps
+of each other (run records "Run 23: release 1.3's builds" and "Run 25:
+release 1.3"). The register port's registers see ``cfg_clk`` 128.2 ps
 after the pin at SS, 94.1 ps at TT and 75.8 ps at FF, and in scan shift the
 port registers see ``scan_clk`` 346.6 ps, 262.8 ps and 217.3 ps after it
-(run 23's sign-off).
+(run 25's sign-off).
 
 With ideal 50% PLL clocks the shortest phase at the switch output is 474.7 ps
 at SS and 486.3 ps at FF on run 20's database (``make sim-rate-switch``
@@ -314,13 +316,13 @@ modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
 live value. They keep a bound of one ``scan_clk`` period, and their hold
 checks are cut. ``scan_mode`` must be static in every mode.
 
-Run 20's sign-off met every budget. The worst hold slack is +6.0 ps at FF
+Run 25's sign-off met every budget. The worst hold slack is +6.2 ps at FF
 in every mode (release 1.0: +4.8 ps in scan shift, +5.5 ps in the
 functional modes). The timing models of ``make views`` leave at least
-45.8 ps of hold margin at FF against the budget of 0, on the band inputs
-(release 1.1: 45.4 ps on the register port's inputs), and the smallest
-setup margin is 267.7 ps on the stream outputs at SS
-(``build/views/port_budgets.txt``, run 20). Hold inside the block is timed with the block alone; flat timing
+35.8 ps of hold margin at FF against the budget of 0, on the band inputs
+(release 1.2: 45.8 ps on the same inputs), and the smallest setup margin
+is 267.3 ps on the stream outputs at SS (``build/views/port_budgets.txt``,
+run 25). Hold inside the block is timed with the block alone; flat timing
 at the top, with the chip's own parasitics and clock arrival, may read a
 few picoseconds less, so the top should check hold on the block's registers
 flat or with these margins in mind.
@@ -422,10 +424,10 @@ and are estimates:
 
 * every timing path that touches a macro, with the macros' own delays
   derated by 10% either way in every corner,
-* the macro clock lead (33.0 to 46.3 ps at SS and 6.5 to 23.7 ps at FF
-  in run 20) and the hold at the macro inputs,
-* the power, 54.2 mW at TT on the workload in run 20's sign-off (6.0 mW
-  in the clock network, 12.4 mW sequential, 9.7 mW combinational), of which
+* the macro clock lead (33.2 to 40.9 ps at SS and 11.8 to 22.6 ps at FF
+  in run 25) and the hold at the macro inputs,
+* the power, 54.2 mW at TT on the workload in run 25's sign-off (6.1 mW
+  in the clock network, 12.4 mW sequential, 9.6 mW combinational), of which
   26.1 mW is in the macros, at the requirements' figures of 1.6 mW per
   256x64, 1.0 mW per 256x32 and 1.4 mW per two-port 128x64 macro (the
   power analysis reads the kit's SRAM views without their placeholder power

@@ -13,6 +13,7 @@ settings.
 =======  =======  ===  =========  ==========  ===========  ===============  ==========
 Release  Commit   Run  Die (um2)  Core (um2)  Utilization  Cell area (um2)  Power (mW)
 =======  =======  ===  =========  ==========  ===========  ===============  ==========
+1.3      1655014  25   32,314     30,771      55.9%        8,537.7          54.2
 1.2      4edabf4  20   32,314     30,771      56.1%        8,583.0          54.2
 1.1      cdb482f  16   33,101     31,538      55.2%        8,684.7          54.3
 1.0      8888913  12   33,101     31,538      56.2%                         60.5
@@ -23,22 +24,40 @@ out. Utilization is that of the routed block in the project's floorplan
 check, which counts taps and macros. Power is at TT on the workload, with
 the SRAMs at the specification's estimates.
 
-Release 1.3 (not finished)
---------------------------
+Release 1.3
+-----------
 
-Release 1.3 routes every clock net that drives no flop or macro pin on M6
-and M7 with double spacing and designs the leaf nets for their slew. Its
-build of commit 89eea1a, run 23 (run 23's record), ended in SIGNOFF PASS
-with the new goal of 50 ps on the clock-pin slew at TT, also with
-``--release``, and a second build of the same commit passed the sign-off
-command's timing checks. Both
-builds miss the release's window of the macro clock lead, so
-``flow-check-clocks`` fails and the release is not finished. The margins
-of that build against release 1.2:
+Release 1.3 is commit 1655014, and its release run is run 25 (run 25's
+record). It routes every clock net that drives no flop or macro pin on M6
+and M7 with double spacing, designs the leaf nets for their slew, and
+trims the macro clock leads on the routed database in the timing ECO. The
+sign-off command ended in SIGNOFF PASS with 28 checks passed and 8 of 8
+goals, the new goal of at most 50 ps on the clock-pin slew at TT among
+them. Every own check passed, and the run ended with:
+
+.. code-block:: text
+
+   signoff: the command and every own check passed
+
+``signoff run signoff/seille_hfb.toml --release`` on the same build ended
+with:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS seille_hfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A second build of the same commit from an empty folder wrote the same
+final layout and passed the sign-off command's timing checks. The release
+commit still lists run 23's miss of the macro lead window in
+``signoff/pending``, which the sign-off command did not count against it;
+the commit that records run 25 empties the file. Run 23, the
+build of commit 89eea1a before the lead trim, met every target but the
+macro lead window (33.2 to 49.5 ps). The margins of release 1.3 against
+release 1.2:
 
 ==================================  =============  =============
-Figure                              1.2 (run 20)   1.3 build
-                                                   (run 23)
+Figure                              1.2 (run 20)   1.3 (run 25)
 ==================================  =============  =============
 setup, SS, ps                       +44.7          +41.9
 hold, FF, ps                        +6.0           +6.2
@@ -46,13 +65,13 @@ clock-pin slew at TT, ps            59.6           36.1
 insertion at SS, full span, ps      324.0          326.0
 insertion at SS, alt rate, ps       333.4          328.3
 flop mean at SS, modes apart, ps    9.4            2.2
-skew at SS, ps                      62.1           67.2
-macro lead at SS, ps                33.0 to 46.3   33.2 to 49.5
+skew at SS, ps                      62.1           58.7
+macro lead at SS, ps                33.0 to 46.3   33.2 to 40.9
 power at TT, mW                     54.20          54.20
-clock network power, mW             6.03           6.11
+clock network power, mW             6.03           6.10
 routed utilization                  56.1%          55.9%
 cell area, um2                      8,583.0        8,537.7
-SLVT share                          1.78%          1.95%
+SLVT share                          1.78%          1.94%
 IR drop, VDD                        1.92%          1.82%
 wire, mm                            451.2          448.6
 ==================================  =============  =============

@@ -620,25 +620,31 @@ switch stands at the core's centre. At the slow corner, from each PLL pin:
    * - Total (limit 350)
      - 320
 
-Clock cells are SLVT. The skew limit of 80 ps covers every sink of the core
+Clock cells are SLVT, but for the macro branch's delay buffers that the
+lead trim makes slower (four RVT in release 1.3). The skew limit of 80 ps covers every sink of the core
 tree, flops and macro clock pins alike, and release 1.3 aims at 70 ps at SS
 and at most 330.6 ps of insertion from each PLL pin, with the two
 functional modes' mean flop arrival within 3 ps of each other. The tree
 clocks the macros ahead of the flops at the slow corner, which helps their
 50 ps input hold. The macro branch is tuned on placement estimates into a
 window of 32 to 42 ps ahead of the flop mean at SS, with the clock wires
-that the clock rule gives (section "Clock routing"). Release 1.1's leads,
-tuned with the platform's M5 figures, came out at 39.8 to 55.3 ps and the
-skew at 76.6 ps, and release 1.2's at 33.0 to 46.3 ps with fitted M5
-figures (run records "Run 17: where release 1.1's area goes" and "Run 20:
-release 1.2"). Release 1.3's build reads 33.2 to 49.5 ps, and the four north snapshot
-macros lead by 47.3 to 49.5 ps where the tree stage estimated 39.3 to
-41.7 ps, so the leads miss the window (run record "Run 23: release 1.3's
-builds"). The rule is therefore the timing itself:
+that the clock rule gives (section "Clock routing"). The timing ECO's
+first session then reads each macro's lead on the routed, extracted
+database and trims any macro outside the window by threshold-voltage
+swaps on the buffers of its own branch, which move no cell and no wire.
+Release 1.1's leads, tuned with the platform's M5 figures, came out at
+39.8 to 55.3 ps and the skew at 76.6 ps, and release 1.2's at 33.0 to
+46.3 ps with fitted M5 figures (run records "Run 17: where release 1.1's
+area goes" and "Run 20: release 1.2"). In release 1.3's build the estimate
+left the four north snapshot macros 47.3 to 49.5 ps ahead; the trim made
+one delay buffer of each RVT and brought them to 37.4 to 39.7 ps, so that
+the leads read 33.2 to 40.9 ps and the skew 58.7 ps (run records "Run 24:
+macro lead trim on the routed database" and "Run 25: release 1.3").
+``flow/report_clocks.tcl`` holds the routed lead at SS to the window, and
 every path into and out of a macro meets setup at SS and hold at FF in
-every mode with the lead that the routed tree gives, as sign-off checks,
-and the lead is reported, not bounded. Every macro input is driven from an
-RVT flop. Clock gates are coarse, one per register bank that loads rarely.
+every mode with the lead that the routed tree gives, as sign-off checks.
+Every macro input is driven from an RVT flop. Clock gates are coarse, one
+per register bank that loads rarely.
 
 Clock tree and power
 ~~~~~~~~~~~~~~~~~~~~
@@ -756,7 +762,12 @@ M7           14.8                 0.161
 The same fit to sign-off's extraction of release 1.3's build (run 23)
 gives 12.2 and 14.3 ohm/um, within 4% of these, and 0.148 fF/um on M7,
 8% under the figure above, but 0.110 fF/um on M6, 32% over it (run record
-"Run 23: release 1.3's builds").
+"Run 23: release 1.3's builds"). The flow's own extraction of that
+database gives the same figures within 0.4%, so the difference lies in
+the fit to study S5, not between the two extractions (run record "Run 24:
+macro lead trim on the routed database"). Release 1.3's tree stage keeps
+the figures above, and the lead trim on the routed database takes up what
+they leave in the macro leads.
 
 The clock-pin slew at TT may reach 60 ps at sign-off, and the block aims at
 50 ps, so that a rebuild keeps its margin. ``flow/report_clocks.tcl`` reads

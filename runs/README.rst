@@ -338,6 +338,50 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 30,771
      - 
      - 
+   * - 24 macro lead trim on run 23's routed database (copy of its build folder)
+     - 33e8a4a
+     - ECO and final database, flow clock reports (every target met)
+     - +42.2 (ECO check)
+     - 0
+     - +6.1 (FF, ECO check)
+     - 
+     - 
+     - 30,771
+     - 
+     - 
+   * - 24 leaf ECO at a study limit of 33 ps on run 23's routed database
+     - 1655014
+     - leaf ECO stage (2 drivers upsized, 0 router violations)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 30,771
+     - 
+     - 
+   * - 25 release 1.3, fresh clone, empty build
+     - 1655014
+     - GDS, signoff run (PASS, also --release), every own check passed
+     - +41.9
+     - 0
+     - +6.2 (FF, every mode)
+     - 0
+     - 0
+     - 30,771
+     - 55.9 routed (cells 8,538 um2)
+     - 54.2 (clock 6.1, sequential 12.4, combinational 9.6, SRAM 26.1)
+   * - 25 second build of 1655014, fresh clone, empty build
+     - 1655014
+     - final database, flow-check-clocks (PASS), signoff run --only timing (8 of 8 passed)
+     - +41.9
+     - 0
+     - +6.2 (FF, every mode)
+     - 
+     - 
+     - 30,771
+     - 
+     - 
 
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.

@@ -11,7 +11,7 @@ seille_hfb,hold_slack_ns,0.006249
 seille_hfb,latency_mode_difference_clocks,0
 seille_hfb,max_delays_ns,32.25
 seille_hfb,period_ns,1
-seille_hfb,power_mw,54.2031
+seille_hfb,power_mw,54.2019
 seille_hfb,setup_slack_ns,0.041936
 seille_hfb,synth_cells,48688
 seille_hfb,timed_endpoints,58743

@@ -10,21 +10,21 @@ correlates them and steps one band's taps by sign-LMS every 4,096 clocks. The
 block is one flat level, `seille_hfb`, in ASAP7 at a 1.0 GHz core clock
 (`clk_a`) and a 0.8 GHz alternate rate (`clk_b`), with full scan.
 
-![Routed database (run 23, the build of release 1.3's commit): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
+![Routed database (run 25, release 1.3's build): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
 
-Release 1.2 (commit 4edabf4, run 20) is the last finished release. Release
-1.3 gives the clock nets a routing rule of their own and designs the leaf
-nets for their slew. Its build, run 23 (commit 89eea1a, below), ended in
-SIGNOFF PASS with the new clock-slew goal, and a second build of the same
-commit met the same timing. Both builds miss one of release 1.3's own
-targets, the window of the macro clock lead, so release 1.3 is not finished
-(see "What is closed and what is open"). The die is 161.298 x 200.340 um.
-Earlier releases and the margins between releases are in the
+Release 1.3 is commit 1655014, and its release run is run 25
+([run record](runs/25_release_1_3.rst)). It gives the clock nets a routing
+rule of their own, designs the leaf nets for their slew and trims the
+macro clock leads on the routed database. The run ended in SIGNOFF PASS,
+also with `--release`, and with every own check passed; a second build of
+the same commit met every clock and timing target as well. The figures
+below are run 25's. The die is 161.298 x 200.340 um. Earlier releases and
+the margins between releases are in the
 [release history](doc/release_history.rst).
 
 ## Targets and results
 
-| Target | Limit | Result, run 23 | Source |
+| Target | Limit | Result, run 25 | Source |
 |---|---|---|---|
 | Output samples per 1,000 core clocks | at least 2,000 | 2,000 | bench `test=workload` |
 | Clocks between tap swaps of successive bands | at most 4,096 | 4,096 | bench `test=workload` |
@@ -34,14 +34,14 @@ Earlier releases and the margins between releases are in the
 | Utilization, routed | 56% +- 0.5 | 55.9% | `scripts/check_floorplan.tcl` |
 | Core aspect | 1.25 | 156.978 x 196.020 um, 1.249 | floorplan check |
 | Power at TT on the workload, SRAMs at the estimates | at most 55.0 mW | 54.2 mW: clock 6.1, sequential 12.4, combinational 9.6, SRAM estimates 26.1 | signoff |
-| Setup in every mode and corner, routed | no negative slack, and at least 1.0's +28.5 ps | +41.9 ps worst (SS, full span); second build +37.8 ps | signoff |
-| Hold in every mode and corner, routed | at least 1.0's +4.8 ps in scan shift and +5.5 ps functional | +6.2 ps worst, at FF in every mode; second build +6.4 ps | signoff |
-| Clock-pin slew at TT | at most 60 ps; release 1.3 goal at most 50 ps | 36.1 ps; second build 35.3 ps (worst at SS 50.7 ps, at FF 34.6 ps, both modes) | signoff goal, `flow/report_clocks.tcl` |
-| Insertion delay from each PLL pin at SS | at most 350 ps; release 1.3 at most 330.6 ps | 326.0 ps full span, 328.3 ps alternate rate; second build 326.2 and 327.9 ps | `flow/report_clocks.tcl` |
-| Mean flop arrival of the two modes at SS | release 1.3: within 3 ps | 2.2 ps apart; second build 1.8 ps | `scripts/check_mode_arrivals.py` |
-| Skew over flops and macro clock pins at SS | at most 80 ps; release 1.3 at most 70 ps | 67.2 ps in both modes and both builds (38.0 ps at FF) | `flow/report_clocks.tcl` |
-| Macro clock lead at SS | within the tree stage's window of 32 to 42 ps | **33.2 to 49.5 ps (miss)**; second build 33.2 to 49.4 ps; every macro path meets timing | `flow/report_clocks.tcl`, `signoff/pending` |
-| SLVT share of placed cells | at most 28% | 1.95% (1,086 of 55,696) | floorplan check |
+| Setup in every mode and corner, routed | no negative slack, and at least 1.0's +28.5 ps | +41.9 ps worst (SS, full span); second build +41.9 | signoff |
+| Hold in every mode and corner, routed | at least 1.0's +4.8 ps in scan shift and +5.5 ps functional | +6.2 ps worst, at FF in every mode; second build +6.2 | signoff |
+| Clock-pin slew at TT | at most 60 ps; release 1.3 goal at most 50 ps | 36.1 ps; second build 36.1 (worst at SS 50.7 ps, at FF 34.6 ps, both modes) | signoff goal, `flow/report_clocks.tcl` |
+| Insertion delay from each PLL pin at SS | at most 350 ps; release 1.3 at most 330.6 ps | 326.0 ps full span, 328.3 ps alternate rate, in both builds | `flow/report_clocks.tcl` |
+| Mean flop arrival of the two modes at SS | release 1.3: within 3 ps | 2.2 ps apart in both builds | `scripts/check_mode_arrivals.py` |
+| Skew over flops and macro clock pins at SS | at most 80 ps; release 1.3 at most 70 ps | 58.7 ps in both modes and both builds (36.5 ps at FF) | `flow/report_clocks.tcl` |
+| Macro clock lead at SS | within the tree stage's window of 32 to 42 ps | 33.2 to 40.9 ps in both builds, after the lead trim moved 4 macros; every macro path meets timing | `flow/report_clocks.tcl`, `flow/eco_lead.tcl` |
+| SLVT share of placed cells | at most 28% | 1.94% (1,082 of 55,696) | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7, clock nets that drive no flop on M6 and M7 with double spacing, 0 router violations, DRC and LVS pass | signoff |
 | Static IR drop per rail | at most 3% | 1.82% VDD, 1.29% VSS, fed at the worst placement on the assumed bump array | signoff |
 | Scan-hop slew at SS | at most 320 ps | no pin over the limit | signoff |
@@ -60,30 +60,35 @@ Closed:
   TAPS = 4 (frozen since run 05) and a testbench written from the
   specification.
 - Our own flow from synthesis to GDS, with the clock routing rule, the
-  leaf and timing ECO and the hand-off views.
-- SIGNOFF PASS in every mode and corner in run 23 (commit 89eea1a), with
-  the clock-slew goal of 50 ps, also with `--release`, and every own check
-  of `make signoff` but `flow-check-clocks` (the macro lead below), each of
-  which refuses its bad inputs. CI passed on commit 89eea1a.
+  leaf ECO, the macro lead trim, the timing ECO and the hand-off views.
+- Release 1.3: SIGNOFF PASS in every mode and corner in run 25 (commit
+  1655014), with the clock-slew goal of 50 ps, also with `--release`, and
+  every own check of `make signoff`, each of which refuses its bad inputs.
+  Every target of release 1.3 is met in both builds of that commit. CI
+  passed on commit 1655014.
+- The leaf ECO's upsizing path, run with a study limit of 33 ps on run
+  23's routed database, upsized two leaf drivers and routed clean after
+  one new attempt on a pin without an access point (run 24).
 
 Open:
 
-- The macro clock lead misses release 1.3's window in both builds: 33.2 to
-  49.5 ps at SS against 32 to 42 ps. The four north snapshot macros lead by
-  47.3 to 49.5 ps where the tree stage estimated 39.3 to 41.7 ps, on the
-  424 um macro root net (run 23). The miss stands in `signoff/pending`
-  (`macro_lead_window`), and `flow-check-clocks` fails on it. Sign-off's
-  timing of every macro path passes. One attempt has been made.
-- The leaf ECO's upsizing path has not run since its fix. Its only test,
-  before the fix, stopped in detailed routing (run 23's record). No build
-  has needed it: the worst leaf reads 37.5 ps at TT against its 45 ps
-  limit.
-- M6's clock wire capacitance by sign-off's extraction is 0.110 fF/um
-  against the 0.083 fF/um that the tree stage uses (run 23).
-- Thin margins that the top must know: the skew at SS is 67.2 ps against
-  release 1.3's 70 ps, hold is +6.2 ps at FF, and every figure that touches
-  an SRAM rests on typical-only views and estimated power (integration
-  notes, section "Estimates").
+- Thin margins that the top must know: hold is +6.2 ps at FF, the
+  alternate rate's insertion is 2.3 ps under release 1.3's 330.6 ps, and
+  every figure that touches an SRAM rests on typical-only views and
+  estimated power (integration notes, section "Estimates").
+- M6's clock wire capacitance by sign-off's extraction, and by the flow's
+  own, is 0.110 fF/um against the 0.083 fF/um that the tree stage uses
+  (runs 23 and 24). The lead trim takes up what this leaves in the macro
+  leads; the tree stage's figures were not fitted again.
+- The lead trim can only slow a macro down, or undo its own swaps: a
+  macro that the tree leaves under 32 ps of lead with its buffers all SLVT
+  stays there, and `flow-check-clocks` fails on it. No build has had one.
+- Sign-off's routing check holds the 209 ruled clock nets to the LEF's
+  spacing, not to the rule's double spacing; the detailed router, which
+  reports no violation, is the only check of the rule (run 23).
+- The leaf ECO upsizes a driver by one size a build. On the leaves of the
+  study in run 24 most of the slew is in the wire, so one of the two stayed
+  over the study's 33 ps; at the release limit of 45 ps no leaf is over.
 - Review case S1: the specified correlator cannot tell images from the
   wanted signal at one slice (run 02). This needs the customer's decision,
   and the interface specification tells the host.
@@ -95,11 +100,12 @@ Open:
 ## Repeatability
 
 At 8 threads, synthesis to scan stitching and routing from one database
-repeat exactly, but the clock-tree stage does not (run record "Run 15: first
-routed build with the new tree"), so a figure here is that of the named
-run. Two builds of commit 89eea1a from empty folders (run 23) differ by at
-most 0.4 ps in insertion delay, 0.1 ps in skew and macro lead, 0.8 ps in
-clock-pin slew at TT, 4.1 ps in setup and 0.2 ps in hold.
+repeat exactly, but the clock-tree stage does not always (run record "Run
+15: first routed build with the new tree"), so a figure here is that of
+the named run. Two builds of commit 89eea1a from empty folders (run 23)
+differ by at most 0.4 ps in insertion delay, 0.1 ps in skew and macro
+lead, 0.8 ps in clock-pin slew at TT, 4.1 ps in setup and 0.2 ps in hold.
+The two builds of commit 1655014 (run 25) wrote the same final layout.
 
 Runs 19 and 20 read the clock-pin slew at TT at 46.6 and 59.6 ps, but they
 are not two builds of one commit. Run 19 (commit 5aa7f5f) was built without
