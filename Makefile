@@ -6,10 +6,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN_ARGS ?=
 
 include flow/flow.mk
-include eco/eco.mk
 
-.PHONY: macro-views ci bench mutants early model-check signoff clean flow-check-final flow-check-scan-final \
-        eco-bench eco-mutants eco-model-check
+.PHONY: macro-views ci bench mutants early model-check signoff clean flow-check-final flow-check-scan-final
 
 # SRAM views for the power analysis
 MACRO_MASTERS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
@@ -32,6 +30,15 @@ mutants: macro-views
 model-check:
 	python3 model/hfb_model.py --self-test
 	python3 model/check_pkg.py
+	python3 model/check_pkg.py --cases tests/cases/overrange --saturation
+	@mkdir -p build
+	@if python3 model/hfb_model.py --self-test tests/cases/overrange/self_test_bad.txt > build/model_bad_self_test.log 2>&1; then \
+	  echo "model-check: the model's self-test passed a bad case"; exit 1; fi
+	@echo "model-check: the self-test refused tests/cases/overrange/self_test_bad.txt"
+	@if python3 model/check_pkg.py --cases tests/cases/overrange --saturation \
+	    --expected tests/cases/overrange/expected_bad.hex > build/model_bad_expected.log 2>&1; then \
+	  echo "model-check: the package check passed a bad saturation bit"; exit 1; fi
+	@echo "model-check: the package check refused tests/cases/overrange/expected_bad.hex"
 
 # Equivalence proof of the surviving control mutant by 4-step induction, then a mutant that
 # changes an output, which the proof must refuse with a trace (so its base case runs 8 steps)
@@ -44,6 +51,7 @@ proofs:
 bench-cases:
 	sh tests/cases/tb/run_faults.sh
 	sh tests/cases/tb/run_edits.sh
+	sh tests/cases/overrange/run_faults.sh
 
 # Constraints and taps on the placed database
 # The database is taken after scan stitching, because the functional modes'
@@ -51,27 +59,8 @@ bench-cases:
 early: flow-scan-stitch macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-check bench mutants flow-ci early eco-model-check eco-bench eco-mutants
-	@echo "ci: 8 passed, 0 failed"
-
-# The ECO's function checks on the patched RTL and bench
-eco-bench: macro-views eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
-
-eco-mutants: macro-views eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/eco_mutants
-
-eco-model-check: eco-src
-	python3 build/eco/src/model/hfb_model.py --self-test
-	python3 build/eco/src/model/check_pkg.py
-	python3 build/eco/src/model/check_pkg.py --cases eco/tests/cases/overrange --saturation
-	@if python3 build/eco/src/model/hfb_model.py --self-test eco/tests/cases/overrange/self_test_bad.txt > build/eco/model_bad_self_test.log 2>&1; then \
-	  echo "eco-model-check: the model's self-test passed a bad case"; exit 1; fi
-	@echo "eco-model-check: the self-test refused eco/tests/cases/overrange/self_test_bad.txt"
-	@if python3 build/eco/src/model/check_pkg.py --cases eco/tests/cases/overrange --saturation \
-	    --expected eco/tests/cases/overrange/expected_bad.hex > build/eco/model_bad_expected.log 2>&1; then \
-	  echo "eco-model-check: the package check passed a bad saturation bit"; exit 1; fi
-	@echo "eco-model-check: the package check refused eco/tests/cases/overrange/expected_bad.hex"
+ci: model-check bench mutants flow-ci early
+	@echo "ci: 5 passed, 0 failed"
 
 # Own checks on the final layout, each with the bad inputs that it must refuse
 OWN_CHECKS := flow-check-final flow-cases flow-check-scan-final flow-scan-cases flow-check-clocks flow-clock-cases \
@@ -83,28 +72,17 @@ flow-check-final: flow-final
 flow-check-scan-final: flow-final
 	FLOW_DB=$(FLOW_BUILD)/final.odb $(FLOW_OPENROAD) scripts/check_scan_chains.tcl
 
-# Full rebuild to GDS of the base and of the ECO on it, then both sign-off
-# configurations side by side and every own check of both. Each step runs
-# even after another fails, so that one run lists every miss. With --record
-# the two runs take turns, since both renew runs/signoff.csv.
-ECO_SIGNOFF_CONFIG := signoff/seille_hfb_eco.toml
-ECO_SIGNOFF_JOBS ?= 7
-
+# Full rebuild to GDS, then the sign-off command and every own check. Each
+# step runs even after another fails, so that one run lists every miss.
 signoff: macro-views
 	@$(MAKE) --no-print-directory flow-gds flow-place
-	@$(MAKE) --no-print-directory eco-src eco || echo "signoff: the ECO flow failed"
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	case " $(SIGNOFF_RUN_ARGS) " in *" --record "*) wait $$base || failed="$$failed signoff";; esac; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	case " $(SIGNOFF_RUN_ARGS) " in *" --record "*) ;; *) wait $$base || failed="$$failed signoff";; esac; \
-	wait $$eco || failed="$$failed signoff-eco"; \
-	cat build/signoff_base.log build/signoff_eco.log; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both configurations and every own check passed"
+	echo "signoff: the command and every own check passed"
 
 # Power breakdown of the routed database at TT on the workload's activity
 # (scripts/power/breakdown.tcl): by unit and class, the clock network's

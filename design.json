@@ -12,6 +12,7 @@
     "rtl/hfb_synthesis_lane.sv",
     "rtl/hfb_summation.sv",
     "rtl/hfb_stream_out.sv",
+    "rtl/hfb_overrange.sv",
     "rtl/hfb_tap_bank.sv",
     "rtl/hfb_snapshot.sv",
     "rtl/hfb_correlator.sv",

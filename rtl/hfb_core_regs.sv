@@ -3,6 +3,8 @@
 // memory reports done) and the acknowledge level is held until the request
 // falls, with the read data stable behind it. The hold request of a rate
 // switch stops the stream and is released with a one-clock pulse.
+// OVERRANGE (0x030) and OVERRANGE_TAKE (0x031) are read from
+// hfb_overrange, which takes this block's write and take strobes.
 
 module hfb_core_regs (
     input  logic        clk,
@@ -46,7 +48,11 @@ module hfb_core_regs (
 
     input  logic [1:0]  status_band,
     input  logic        status_dropped,
-    input  logic [15:0] status_windows
+    input  logic [15:0] status_windows,
+
+    output logic        overrange_write,
+    output logic        overrange_take,
+    input  logic [31:0] overrange_value
 );
 
     localparam logic [7:0] CONTROL_ADDRESS = 8'h10;
@@ -63,6 +69,8 @@ module hfb_core_regs (
     localparam logic [7:0] TAP_DATA_LOW_ADDRESS = 8'h21;
     localparam logic [7:0] TAP_DATA_HIGH_ADDRESS = 8'h22;
     localparam logic [7:0] TAP_COMMAND_ADDRESS = 8'h23;
+    localparam logic [7:0] OVERRANGE_ADDRESS = 8'h30;
+    localparam logic [7:0] OVERRANGE_TAKE_ADDRESS = 8'h31;
 
     localparam logic [3:0] QUIET_CLOCKS = 4'd8;
 
@@ -116,6 +124,11 @@ module hfb_core_regs (
     assign tap_low_write = register_write & (command_address == TAP_DATA_LOW_ADDRESS);
     assign tap_high_write = register_write & (command_address == TAP_DATA_HIGH_ADDRESS);
     assign tap_read_done = tap_request & tap_done & ~tap_write;
+
+    // The take clears the register in the clock in which core_read_data
+    // takes its value.
+    assign overrange_write = register_write & (command_address == OVERRANGE_ADDRESS);
+    assign overrange_take = register_read & (command_address == OVERRANGE_TAKE_ADDRESS);
 
     // Clock gates for the settings and tap banks
     logic settings_clock_enable;
@@ -235,6 +248,8 @@ module hfb_core_regs (
             TAP_SELECT_ADDRESS: register_value = {20'd0, tap_band, 1'b0, tap_phase, 1'b0, tap_state};
             TAP_DATA_LOW_ADDRESS: register_value = tap_data_low;
             TAP_DATA_HIGH_ADDRESS: register_value = tap_data_high;
+            OVERRANGE_ADDRESS: register_value = overrange_value;
+            OVERRANGE_TAKE_ADDRESS: register_value = overrange_value;
             default: register_value = '0;
         endcase
     end

@@ -3,6 +3,9 @@
 // rounding, down to two rows for a prefix adder. The last rank shifts the sum right by the
 // output shift and saturates it to 16 bits. All rows are modulo 2^28, which is exact because
 // the sum never exceeds 2^26 in magnitude.
+// The last rank also registers, beside each sample, whether it
+// saturated the word (the sum lay outside the 16-bit range), for the output
+// overrange status.
 
 module hfb_summation
     import hfb_pkg::*;
@@ -16,6 +19,7 @@ module hfb_summation
     input  logic [3:0][TAPS-1:0][SUM_BITS-1:0]   product_carry,
     input  logic [3:0]                           shift,
     output logic [OUTPUT_BITS-1:0]               sample,
+    output logic                                 saturated,
     output logic                                 sample_valid
 );
 
@@ -146,6 +150,12 @@ module hfb_summation
         end else begin
             sample <= scaled[OUTPUT_BITS-1:0];
         end
+    end
+
+    // A word exactly at a limit is not saturated: overflow is set only for
+    // sums outside -2^15 to 2^15 - 1.
+    always_ff @(posedge clk) begin
+        saturated <= overflow;
     end
 
 endmodule

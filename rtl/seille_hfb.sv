@@ -130,6 +130,9 @@ module seille_hfb
     logic [1:0]  status_band;
     logic        status_dropped;
     logic [15:0] status_windows;
+    logic        overrange_write;
+    logic        overrange_take;
+    logic [31:0] overrange_value;
 
     hfb_core_regs u_core_regs (
         .clk              (core_clk),
@@ -168,7 +171,10 @@ module seille_hfb
         .tap_rdata        (tap_rdata),
         .status_band      (status_band),
         .status_dropped   (status_dropped),
-        .status_windows   (status_windows)
+        .status_windows   (status_windows),
+        .overrange_write  (overrange_write),
+        .overrange_take   (overrange_take),
+        .overrange_value  (overrange_value)
     );
 
     // Band lanes
@@ -236,6 +242,7 @@ module seille_hfb
     logic                         products_valid;
     logic [1:0][OUTPUT_BITS-1:0]  sample;
     logic [1:0]                   sample_valid;
+    logic [1:0]                   saturated;
 
     assign products_valid = &window_valid;
 
@@ -250,6 +257,7 @@ module seille_hfb
             .product_carry (product_carry[p]),
             .shift         (output_shift),
             .sample        (sample[p]),
+            .saturated     (saturated[p]),
             .sample_valid  (sample_valid[p])
         );
     end
@@ -260,6 +268,7 @@ module seille_hfb
     // entering the pipeline.
     logic        output_valid;
     logic [31:0] snapshot_data;
+    logic [1:0]  clipped;
 
     assign output_valid = sample_valid[0] & sample_valid[1] & stream_live;
 
@@ -268,10 +277,25 @@ module seille_hfb
         .rst           (core_reset),
         .sample_p0     (sample[0]),
         .sample_p1     (sample[1]),
+        .saturated_p0  (saturated[0]),
+        .saturated_p1  (saturated[1]),
         .valid         (output_valid),
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tvalid (m_axis_tvalid),
-        .snapshot_data (snapshot_data)
+        .snapshot_data (snapshot_data),
+        .clipped       (clipped)
+    );
+
+    // Output overrange status, beside the output stage
+    hfb_overrange u_overrange (
+        .clk               (core_clk),
+        .reset             (core_reset),
+        .clipped           (clipped),
+        .write             (overrange_write),
+        .write_clear       (command_wdata[1:0]),
+        .write_count_clear (command_wdata[8]),
+        .take              (overrange_take),
+        .value             (overrange_value)
     );
 
     // Snapshots
