@@ -154,10 +154,12 @@ Output stream
 
 ``m_axis_tvalid`` is high for each clock whose TDATA word is a valid output
 (see the specification's TVALID rules). There is no TREADY, so the consumer
-must take every word while TVALID is high. TVALID is low during and after
-every core reset and rate switch until the host enables the stream again,
-and for a reload's duration after the stream is enabled or the calibration
-state written. A word is never marked valid while the core clock changes.
+must take every word while TVALID is high. TVALID falls within 3 core
+clocks after ``core_rst_n`` falls (the words launched before then are
+transfers) and stays low after every core reset and rate switch until the
+host enables the stream again. It is also low for a reload's duration after
+the stream is enabled or the calibration state written. A word is never
+marked valid while the core clock changes.
 
 Register port protocol
 ----------------------
@@ -172,7 +174,9 @@ however long the host holds ``cfg_req`` high after ``cfg_ack``: the port keeps
 new request may start once ``cfg_ack`` is low. ``cfg_rdata`` is zero except while ``cfg_ack`` is high
 after a read.
 
-Accesses to the port's own registers complete in 2 ``cfg_clk`` cycles.
+Accesses to the port's own registers complete in 2 ``cfg_clk`` cycles, with
+``cfg_ack`` rising at the edge after the one that first samples ``cfg_req``
+high.
 Core-register accesses take about 5 cycles through the handshake, and tap
 memory commands a few core clocks more. A
 write to RATE takes until the rate switch is done. While the port is in
@@ -212,14 +216,16 @@ Port registers
      - 0
      - R, W1C
      - 0
-     - CORE_RESET_SEEN: the core has been reset since this bit was cleared
+     - CORE_RESET_SEEN: the core has been reset since this bit was cleared.
+       It is set again while the synchronised core reset stays asserted.
    * - 
      - 
      - 1
      - R, W1C
      - 0
-     - ACCESS_DROPPED: a core-register access was completed without effect
-       because the core was in reset
+     - ACCESS_DROPPED: a core-register access met a core reset and was
+       completed without its result (a read returns zero). It may have
+       taken effect, and the host repeats it.
    * - 
      - 
      - 2
@@ -239,7 +245,7 @@ Port registers
      - RO
      - 
      - ACTIVE_CLOCK: bit 8 the ``clk_a`` side's enable is on, bit 9 the
-       ``clk_b`` side's (synchronised)
+       ``clk_b`` side's (synchronised), free while ``scan_mode`` is high
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -296,7 +302,8 @@ Core registers
      - 3:0
      - RW
      - 14
-     - blocks per update N; 0 acts as 1 and 15 as 14
+     - blocks per update N; 0 acts as 1 and 15 as 14, and both read back as
+       written
    * - 0x016
      - CAL_STEP
      - 7:0
@@ -308,8 +315,8 @@ Core registers
      - 31:0
      - RW
      - 0
-     - θ; a tap is stepped when its correlation magnitude is at least
-       256 θ
+     - unsigned θ; a tap is stepped when its correlation magnitude is at
+       least 256 θ
    * - 0x018
      - CAL_SHIFT
      - 3:0
@@ -333,7 +340,8 @@ Core registers
      - 31:16
      - RO
      - 0
-     - windows completed with a write-back, modulo 65,536
+     - windows completed with a write-back, counted at the block boundary
+       that ends the window, modulo 65,536
    * - 0x020
      - TAP_SELECT
      - 6:0, 8, 11:10
@@ -498,11 +506,14 @@ follows.
    * - Register-port tap write and a reload of the same entry
      - The reload waits for the write and reads the written value.
    * - Register port and LMS on CAL_STATE
-     - A write to CAL_STATE drops the current window (no write-back that has
-       not yet happened), reloads every band's shadow taps from the new
-       state and restarts the window with the same band at the next block
-       boundary. A write-back that happened before it stays in the old
-       state's entry.
+     - A write to CAL_STATE drops the current window (Seille-HFB
+       specification, Update) and reloads every band's shadow taps from the
+       new state. A write-back that happened before it stays in the old
+       state's entry. The window restarts with the same band at the end of
+       the reload request's block, or of the next block for a request at
+       offset 255, so after a request at offsets 252 to 254 the restarted
+       window's first block is computed with the old taps (Seille-HFB
+       specification, Tap bank).
    * - CAL_ENABLE cleared mid-window
      - The window is dropped as above, without a reload.
    * - Calibration-state change mid-window
@@ -520,7 +531,8 @@ follows.
        steps are skipped.
    * - cfg reset during a core-register access
      - The access may or may not take effect in the core; the host must
-       repeat it.
+       repeat it. An OVERRANGE_TAKE read cut so may clear OVERRANGE without
+       returning it.
    * - cfg reset during a rate switch
      - The switch completes on its own, the core is released, and RATE
        keeps the new select.

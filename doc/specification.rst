@@ -140,8 +140,8 @@ TVALID of output n is high when all of these hold:
 The stream enable and the rate-switch hold act on the output register
 directly. A write that clears the stream enable, or the start of a hold, at
 core clock edge e makes TVALID low from the launch at edge e+1. A write to
-WINDOW, ALIGN or OUTPUT_SHIFT that changes its register at edge e makes TVALID
-low for the launches at edges e+1 to e+8.
+WINDOW, ALIGN or OUTPUT_SHIFT that loads its register at edge e, with a new
+value or the same one, makes TVALID low for the launches at edges e+1 to e+8.
 
 Band valids are ignored while the stream is disabled or the core is held, so
 words captured then count as invalid. TDATA carries the computed sample in
@@ -174,10 +174,11 @@ Blocks and snapshots
 --------------------
 
 A block counter in the core domain counts offsets 0 to 255. It starts at 0 in
-the first clock after the core reset ends, and again in the first clock after
-a rate switch releases the core. The block address of band word n is the
-offset in the clock in which word n sits in the input register. A block
-boundary is the clock edge between offset 255 and offset 0.
+the clock after the second core clock edge after ``core_rst_n`` rises, and
+again in the first clock after a rate switch releases the core. The block
+address of band word n is the offset in the clock in which word n sits in the
+input register. A block boundary is the clock edge between offset 255 and
+offset 0.
 
 Each band has a ping-pong pair of 256 x 64 snapshot memories. Band word n is
 written into the half of its block at its block address (bits 47:0, bits 63:48
@@ -195,11 +196,11 @@ Windows
 ~~~~~~~
 
 Calibration works on one band at a time, in windows of 16 blocks (4,096
-clocks). The first window starts at the first block boundary after
-calibration is enabled (or after a rate switch releases the core), with band
-0. Windows then follow back to back in band
-order 0, 1, 2, 3, 0, and so on, so one band is refreshed every 4,096 clocks and
-each band every 16,384.
+clocks). The first window starts with band 0 at the first block boundary
+after calibration is enabled, or at the restarted block counter's offset 0
+after a rate switch releases the core. Windows then follow back to back in
+band order 0, 1, 2, 3, 0, and so on, so one band is refreshed every 4,096
+clocks and each band every 16,384.
 
 At the start of its window the band latches the calibration state s and the
 number of blocks N. The window's read, write-back and reload all use this
@@ -262,8 +263,8 @@ b's two tap memories (phase 0 and 1). For each phase p and tap t it computes
       h_{p,t} & \text{otherwise}
    \end{cases}
 
-with μ = CAL_STEP (0 to 255), θ = CAL_THRESHOLD (32 bits) and sgn(0) = 0,
-on the full 16-bit tap. Bits of the entry above 16T are written back
+with μ = CAL_STEP (0 to 255), θ = CAL_THRESHOLD (32 bits, unsigned) and
+sgn(0) = 0, on the full 16-bit tap. Bits of the entry above 16T are written back
 unchanged. The two entries are written back at offset 24 of block N+1. Band
 b's shadow taps are loaded with the written entries, and they become active at
 the block boundary that ends the window, when the next band's window starts.
@@ -272,12 +273,14 @@ them. A tap update does not drop TVALID.
 
 A window is dropped (no write-back that has not happened yet, and no swap at
 its end) when calibration is disabled, the calibration state is written, a rate
-switch holds the core, or the core is reset during it. When the calibration
-state is written, every band's shadow taps reload from the new state and the
-window restarts with the same band at the next block boundary, so a state's
-taps never land in another state's entry. A window dropped after its
-write-back leaves the written taps in the band's shadow set, and they become
-active with the band's next completed window.
+switch holds the core, or the core is reset during it. A drop in the clock of
+the write-back (offset 24) keeps the write-back but not the shadow load. When
+the calibration state is written, every band's shadow taps reload from the new
+state and the window restarts with the same band (Seille-HFB interface
+specification, Meetings), so a state's taps never land in another state's
+entry. A window dropped after its write-back leaves the written taps in the
+band's shadow set, and they become active with the band's next completed
+window.
 
 Known weakness of the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,9 +451,9 @@ edge after the port changes.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears the stream (TVALID falls within 3 core clocks), the
-block counter, the snapshot control, the correlator, the LMS unit and the
-core registers. The stream and calibration enables reset to off, so TVALID
+A core reset clears the stream (for TVALID see Seille-HFB interface
+specification, Output stream), the block counter, the snapshot control, the
+correlator, the LMS unit and the core registers. The stream and calibration enables reset to off, so TVALID
 stays low until the host has restored the settings and enabled the stream.
 Tap memory contents stay as they were, because their write enables are held
 off during the reset. The active and shadow tap sets carry no reset either,
@@ -531,10 +534,10 @@ steps, and acknowledges the write only at the end:
    counter at offset 0 and lowers the hold acknowledge.
 #. Acknowledge the write.
 
-Calibration resumes with band 0 at the restarted block counter's offset 0 if
-it is still enabled. The stream stays disabled, so the host moves the converter PHY and
-the stream's consumer to the new clock and then enables the stream, which
-reloads the taps and refills the history before TVALID rises.
+Calibration resumes if it is still enabled (see `Windows`_). The stream
+stays disabled, so the host moves the converter PHY and the stream's consumer
+to the new clock and then enables the stream, which reloads the taps and
+refills the history before TVALID rises.
 
 While the core is in reset, including a reset that arrives during the
 sequence, the sequencer skips steps 2 and 4 (or stops waiting in them),
