@@ -53,6 +53,12 @@ bench-cases:
 	sh tests/cases/tb/run_edits.sh
 	sh tests/cases/overrange/run_faults.sh
 
+# Calibration on white bands must leave a designed tap set in place. This release fails it,
+# because its estimate steps every tap (Seille-HFB specification, Open fault of the estimate).
+.PHONY: calibration-hold
+calibration-hold:
+	sh tests/cases/calibration_hold.sh
+
 # Constraints and taps on the placed database
 # The database is taken after scan stitching, because the functional modes'
 # exceptions on the scan ports match no path before the chains exist.
@@ -140,7 +146,7 @@ sim-rate-switch-cases: flow-final
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(FLOW_BUILD)/final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
-OWN_CHECKS += views views-check views-cases proofs bench-cases
+OWN_CHECKS += views views-check views-cases proofs bench-cases calibration-hold
 
 .PHONY: views views-run views-check views-check-run views-cases views-cases-run
 

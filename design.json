@@ -79,6 +79,7 @@
       "+test=rate_switch",
       "+test=registers",
       "+test=held_request",
+      "+test=reset_meeting",
       "+test=late_reload",
       "+test=scan",
       "+test=arith"

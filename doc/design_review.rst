@@ -120,15 +120,16 @@ Second review
        output-to-input correlation with a fixed sign, and with a calibrated
        filter and white bands every update moves good taps away.
      - serious
-     - None yet. One slice sees one output per phase per clock, so no
-       estimate built from its own data separates the wanted signal from
-       images at multiples of its clock rate without a reference response
-       per calibration state, and the tap memories have no room for one
-       without halving the 128 states. Open, and raised against the
-       requirements.
-     - ``model/calibration_study.py`` (floating-point filter bank), run
-       record "Run 02: calibration study": taps drift by 640 LSB from a
-       designed set; listed as open in the README
+     - Open, and raised against the requirements. Each tap of a slice
+       multiplies one lane of its band, so a lane fault of a converter gives
+       exactly the output of other taps, and no update from the slice's
+       snapshots and the state's taps alone has a fixed point. Every mend
+       needs state outside the per-state taps (specification, section
+       "Open fault of the estimate"), which changes requirement 5.
+     - ``make calibration-hold`` (designed taps, ideal bands, one window
+       per band), which fails on this design and stands in
+       ``signoff/pending``; ``model/calibration_study.py``, run records
+       "Run 02: calibration study" and "Run 28: the calibration estimate"
    * - S2
      - A rate switch left the stream live, so the consumer sampled held or
        lost words with TVALID high while the clock changed.
@@ -506,9 +507,9 @@ clock nets") gave the findings below. None changed the RTL or the outline.
 Release 1.3 findings
 --------------------
 
-A reading of release 1.3's records left two findings open. Both need a
-rebuild of the base layout, so release 1.4, which is an ECO on that
-layout, does not take them.
+A reading of release 1.3's records left two findings open. Both change
+the clock flow, and release 1.4's layout is built with release 1.3's flow
+settings unchanged, so it does not take them.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +544,10 @@ Release 1.4 plan
 
 The plan for the overrange register of release 1.4 was reviewed against the
 built design's interface specification, RTL and testbench before the patch
-set was written. Each finding changed the plan as below.
+set was written. Each finding changed the plan as below. The register was
+first built as a functional ECO on release 1.3's layout (run 27, whose
+scripts in ``eco/`` run at commit 588ebc1), and release 1.4 is now laid out
+from its merged RTL, so H2 to H4 cover the ECO only.
 
 .. list-table::
    :header-rows: 1
@@ -608,3 +612,31 @@ set was written. Each finding changed the plan as below.
        in the register.
      - The bench's take test, with a clip in every cycle around the take,
        against the model
+
+Release 1.4 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A core-register read whose acknowledge the core has raised, met by a
+       core reset in the two ``cfg_clk`` periods before the port takes the
+       acknowledge, returned the register's reset value with ACCESS_DROPPED
+       clear. The reset cleared the acknowledge while the request was still
+       up, so the core read again in every clock of the reset and reloaded
+       the read data, which has no reset, under the port's qualified
+       crossing.
+     - serious
+     - No access starts while the core is in reset, so the read data keeps
+       the word that the acknowledge stands for
+       (``hfb_core_regs``).
+     - ``test=reset_meeting``: a read and a tap-memory write, the reset
+       swept over every core clock of the window
+

@@ -426,7 +426,7 @@ that this calibration does not keep designed taps in place. It drives taps
 that were correct away from their designed values, because the correlation
 it measures is the plain output-to-input correlation with a fixed sign at
 each tap, and that is not zero for a correct filter (Seille-HFB
-specification, Known weakness of the estimate, and Seille-HFB design review,
+specification, Open fault of the estimate, and Seille-HFB design review,
 case S1, which is open). In the floating-point study of run record "Run 02: calibration
 study", exactly designed taps with CAL_THRESHOLD = 0 and CAL_STEP = 16 moved
 by 640 LSB over 40 updates per band, and the reconstruction error rose from

@@ -150,7 +150,7 @@ every clock; its value is defined only while TVALID is high.
 Output overrange
 ~~~~~~~~~~~~~~~~
 
-From release 1.4 the block counts its clipped outputs, so that the host can
+The block counts its clipped outputs, so that the host can
 tell spurs made by clipping from spurs in the signal. The last rank of each
 phase's summation registers, beside the sample, whether the rounded and
 shifted sum lay outside -32,768 to 32,767 and was replaced by a limit. The
@@ -282,34 +282,41 @@ entry. A window dropped after its write-back leaves the written taps in the
 band's shadow set, and they become active with the band's next completed
 window.
 
-Known weakness of the estimate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Open fault of the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate above is the one the requirements ask for, and it is not an image
-estimate. The slice computes one output per phase per clock, so the sample
-index m of tap t advances by 4 every clock and c(m) is the same at that tap in
-every clock. C_{p,t} is then the plain output-to-input correlation with a fixed
+The estimate above moves designed taps, so it does not meet requirement 5
+yet. The slice computes one output per phase per clock, so the sample index m
+of tap t advances by 4 every clock and c(m) is the same at that tap in every
+clock. C_{p,t} is then the plain output-to-input correlation with a fixed
 sign, and with a correctly calibrated filter and white bands it is
-proportional to c(m) h_{p,b,t}. Above the threshold, every update moves the
-taps by a fixed pattern and the filter is driven away from its design. A
-single slice cannot separate images at multiples of its clock rate from the
-wanted signal, because its outputs are taken at one point of the 16-phase
-output frame. Any estimate in which the wanted signal cancels needs a
-reference response for each calibration state, and the tap memories have no
-room for it without halving the 128 states. The design implements the estimate
-as required, and the review table lists the case as open. With calibration on,
-the threshold must be set above the wanted signal's correlation to keep the
-taps in place.
+proportional to c(m) h_{p,b,t}. Above the threshold every update moves the
+taps by a fixed pattern, and the filter is driven away from its design. Until
+the estimate is mended the host must leave CAL_ENABLE clear, or set
+CAL_THRESHOLD above the wanted signal's correlation.
 
-The floating-point study in ``model/calibration_study.py`` shows this (run
-record "Run 02: calibration study"). From
-exactly designed taps and θ = 0 the taps drift by 640 LSB over 40 updates per
-band and the reconstruction error rises to about -25 dB. The same study found
-one estimate that does hold calibrated taps and reduces a sub-converter gain
-fault (from -38.7 to -52 dB): per-lane level comparison of each band, with the
-correction held in 16 lane factors outside the taps. It uses neither the output
-nor the frequency shift, so it is not the correlator the requirements
-describe, and it is left as a proposal until the requirements are settled.
+No other estimate built from the slice's snapshots and the state's taps can
+mend this, because tap t only ever multiplies lane (w - d_b - t) mod 4 of
+band b. A gain fault of one lane of a band's converter therefore gives
+exactly the output of the designed taps scaled at that lane, and the
+floating-point study prints the two outputs equal to a relative 2e-16 (run
+record "Run 28: the calibration estimate"). The fault shows only in the
+band's lane levels, which no tap changes, so an update that reads them and
+the taps alone has no fixed point and walks the taps away (640 LSB in the
+study). The correction needs state that the taps do not hold, in one of
+these forms:
+
+* a correction per band and lane, shared by all calibration states and
+  applied to the taps at each reload, with the tap memories left as the
+  host wrote them (the study's lane-level estimate, which holds designed
+  taps and takes a sub-converter gain fault from -38.7 dB to -52.0 dB, but
+  does not use the output snapshot),
+* a reference response per calibration state, which fits in the tap
+  memories only at TAPS = 3 (16 free bits an entry) or with 64 states,
+* a wider tap memory, which the requirements' 18 macros do not allow.
+
+Each of them changes what requirement 5 describes, so the choice is the
+customer's, and the review table lists the case as open (case S1).
 
 Tap bank
 --------
@@ -871,78 +878,3 @@ M5 straps at 2.16 um reach every M4 supply bar. Macro power figures are
 estimates, because the SRAM views are typical only, and the kit's SRAM
 views carry placeholder power of their own that the analysis leaves out in
 favour of the estimates.
-
-Release 1.4: the overrange ECO
-------------------------------
-
-Release 1.4 adds the output overrange register after release 1.3 was handed
-to chip integration, so it is built as a functional ECO on release 1.3's
-routed database. The ports, pin shapes and order, the outline, every placed
-cell and the clock tree's cells stay where they are. The frozen RTL, bench,
-model and flow scripts are unchanged, so `make` still rebuilds release 1.3's
-database, and the change is a patch set in ``eco/`` that make applies to a
-copy under ``build/eco/src``. Its design file (``eco/design.json``) names the
-patched RTL, including the new module ``hfb_overrange``, and the patched
-bench, and the ECO's sign-off configuration names it.
-
-The ECO runs as scripted stages on the base's final database, each with its
-checkpoint in ``build/eco/flow``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - What it does
-   * - synthesis
-     - ``flow/synth.tcl``
-     - the frozen synthesis script on the patched RTL; the result is the
-       ECO's ``files.synth``
-   * - cones
-     - ``eco/flow/cones.py``
-     - compares the frozen and the patched netlists at every register, clock
-       gate and macro pin; a cone that synthesis restructured is simulated in
-       both on 65,536 random leaf values, and only pins whose values differ,
-       or that belong to new flops, are taken
-   * - patch
-     - ``eco/flow/eco_patch.tcl``
-     - copies those cones into the routed database by register name, moves
-       the changed pins onto them and removes the gates left without a load
-   * - placement
-     - ``eco/flow/eco_place.tcl``
-     - places the new cells on free sites at the mean of their connections,
-       every base cell locked
-   * - scan
-     - ``eco/flow/eco_scan.tcl``
-     - splices each new scan flop into the core chain link that it lengthens
-       least, then moves flops across the strip borders until the 15 core
-       chains are within one flop, and writes a new stitching report
-   * - clock
-     - ``eco/flow/eco_clock.tcl``
-     - puts each new flop on the ungated core-tree leaf whose span grows
-       least, under 40 um and 21 flops; no clock cell is added
-   * - hold
-     - ``eco/flow/eco_hold.tcl``
-     - repairs slew and capacitance, then hold at the base flow's 9 ps
-       margin, with buffers at SS and FF on the new and rewired nets only;
-       a base cell that the repair resizes goes back to its master
-   * - routing
-     - ``eco/flow/eco_route.tcl``
-     - takes the wires off those nets, routes them globally (a global route
-       on a routed database takes only the nets without a wire) and then
-       by incremental detailed routing, which keeps every other net through
-       its first rounds, and puts the fill back
-   * - leaf repair
-     - ``flow/eco_leaf.tcl``
-     - the base flow's leaf check at TT, which upsizes a leaf driver over
-       45 ps (a change to the clock tree, which the frozen check refuses)
-   * - timing ECO
-     - ``eco/flow/eco_timing.sh``
-     - extracts the routed database, swaps cells on paths under the base
-       flow's routing setup margin of 35 ps at SS to faster flavours, then
-       runs the base flow's flavour-swap sessions at release 1.3's margins
-       (4 ps setup, 6 ps hold); the base flow's macro lead trim is left
-       out, because it swaps clock-tree buffers
-   * - final, GDS
-     - ``flow/final.tcl``, ``flow/gds.py``
-     - the base flow's scripts, unchanged

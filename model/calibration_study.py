@@ -359,6 +359,17 @@ def main():
             label = f"{estimate} threshold {threshold:.0f}" if estimate == "specification" else estimate
             report(f"mismatch {signal} {label}", history, checkpoints[1:], estimate == "lane_levels")
 
+    # The slice's snapshots cannot tell a lane fault from other taps: the output
+    # of the designed taps on the faulty lanes equals that of retuned taps on
+    # ideal lanes, so only the band's lane levels show the fault
+    samples = window_data("white", options.seed + 17, 1)[0]
+    gain = lane_gain[:, study.slice.lanes].reshape(-1)
+    faulty = study.slice.columns(impaired(samples, lane_gain, None), WINDOW_CLOCKS) @ study.design.T
+    retuned = study.slice.columns(samples, WINDOW_CLOCKS) @ (study.design * gain[None, :]).T
+    levels = lane_levels(impaired(samples, lane_gain, None), 1)
+    print(f"equivalence band 1 output_difference_relative {np.abs(faulty - retuned).max() / np.abs(faulty).max():.1e} "
+          f"lane_levels_relative " + " ".join(f"{value / levels.mean():.4f}" for value in levels))
+
     # Where the lane estimate fails
     history, _, _ = study.simulate("grid_multitone", None, 1, lane_gain=lane_gain)
     report("mismatch grid_multitone uncalibrated", history, [0])

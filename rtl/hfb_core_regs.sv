@@ -98,7 +98,10 @@ module hfb_core_regs (
     logic register_write;
     logic register_read;
 
-    assign access_start = request_seen & ~core_acknowledge & ~tap_request;
+    // No access starts in reset, because the reset clears the acknowledge while
+    // the request is still up and a new read would replace the data that the
+    // port may already be taking.
+    assign access_start = request_seen & ~core_acknowledge & ~tap_request & ~reset;
     assign tap_start = access_start & command_write & (command_address == TAP_COMMAND_ADDRESS) & (command_wdata[1] ^ command_wdata[0]);
     assign register_write = access_start & command_write & ~tap_start;
     assign register_read = access_start & ~command_write;

@@ -2718,6 +2718,109 @@ module seille_hfb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: calibration holds a designed tap set
+
+  // Upper 12 bits of each tap, band by phase by tap. Phase 1 is phase 0 reversed, as for the
+  // two polyphase components of a linear-phase filter.
+  function automatic logic [63:0] designed_entry(input int band, input int phase);
+    int taps [4][4] = '{'{-180, 1392, 410, -150}, '{260, -1104, 520, -210}, '{-230, 688, 330, -120},
+                        '{170, -540, 260, -150}};
+    logic [63:0] entry;
+    int h;
+    for (int t = 0; t < 4; t++) begin
+      h = (phase == 0) ? taps[band][t] : taps[band][3 - t];
+      entry[16*t +: 16] = 16'(h * 16);
+    end
+    return entry;
+  endfunction
+
+  task automatic test_calibration_hold();
+    int state;
+    bit disabled;
+    longint start;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] loaded;
+    logic [63:0] entry;
+    int move;
+    int moved [4][2];
+    int moved_total;
+    int largest;
+    string largest_text;
+    string counts;
+    string mode;
+    state = 5;
+    disabled = $test$plusargs("calibration_hold_disabled");
+    mode = disabled ? "calibration disabled" : "calibration on";
+    watchdog_ns = $realtime + 60000.0;
+    $display("TEST calibration_hold: a designed tap set in state %0d, white bands on every word, ", state,
+             "%s with N = 14, step 16 and threshold 0 for one window per band, then every entry of the ", mode,
+             "state read back against what was loaded.");
+    power_up();
+    clear_status();
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 2; p++) tap_write_entry(b, p, state, designed_entry(b, p));
+    configure(0, 8'h00, 8);
+    calibration_settings(state, 14, 16, 32'h0, 4'b0000);
+    for (int b = 0; b < 4; b++) band_pattern[b] = BAND_RANDOM;
+    valid_drop_permille = 0;
+
+    // One window per band
+    wait_block_offset(8);
+    enable_stream(!disabled);
+    if (disabled) start = boundary_at_or_after(edge_count);
+    else begin
+      expect_true(cal_mode == CAL_RUN, "calibration window did not start");
+      start = window_start;
+    end
+    wait_until_edge(start + 4 * WINDOW_CLOCKS + 64);
+    reg_read(ADDR_CAL_STATUS, status);
+    if (int'(status[31:16]) != (disabled ? 0 : 4))
+      fail($sformatf("CAL_STATUS %08h counts %0d windows with a write-back, expected %0d", status, status[31:16],
+                     disabled ? 0 : 4));
+
+    // Band 0's next window is stopped so that no write-back lands while the entries are read
+    if (!disabled) reg_write(ADDR_CONTROL, 32'h1);
+
+    // Read-back against the loaded set
+    moved_total = 0;
+    largest = 0;
+    largest_text = "";
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 2; p++) begin
+        reg_write(ADDR_TAP_SELECT, tap_select_word(b, p, state));
+        reg_write(ADDR_TAP_COMMAND, 32'h1);
+        reg_read(ADDR_TAP_DATA_LOW, low);
+        reg_read(ADDR_TAP_DATA_HIGH, high);
+        entry = {high, low};
+        loaded = designed_entry(b, p);
+        moved[b][p] = 0;
+        for (int t = 0; t < TAPS; t++) begin
+          move = int'(entry_tap(entry, t)) - int'(entry_tap(loaded, t));
+          if (move < 0) move = -move;
+          if (move != 0) moved[b][p]++;
+          if (move > largest) begin
+            largest = move;
+            largest_text = $sformatf("band %0d phase %0d tap %0d from %0d to %0d", b, p, t, entry_tap(loaded, t),
+                                     entry_tap(entry, t));
+          end
+        end
+        moved_total += moved[b][p];
+      end
+    $display("FIGURE calibration_hold_moved_taps %0d", moved_total);
+    $display("FIGURE calibration_hold_largest_move %0d", largest);
+    if (moved_total != 0) begin
+      counts = "";
+      for (int b = 0; b < 4; b++)
+        for (int p = 0; p < 2; p++)
+          counts = {counts, (counts == "") ? "" : ", ", $sformatf("band %0d phase %0d: %0d", b, p, moved[b][p])};
+      fail($sformatf("calibration moved %0d of %0d designed taps of state %0d (%s), largest move %0d, %s",
+                     moved_total, 8 * TAPS, state, counts, largest, largest_text));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Resets
 
   task automatic wait_port_out_of_reset();
@@ -3522,6 +3625,188 @@ module seille_hfb_tb;
     enable_stream(1'b0);
     wait_edges(200);
     $display("NOTE cfg_req held for %0d cycles after an acknowledge in all", held_cycles);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: a core reset meeting an access that the core has acknowledged
+
+  localparam logic [31:0] MEETING_THRESHOLD = 32'hDEAD_BEEF;
+
+  // Core clocks swept beyond each end of the two cfg_clk cycles
+  localparam int MEETING_MARGIN = 6;
+
+  int meeting_reads_served = 0;
+  int meeting_reads_dropped = 0;
+  int meeting_writes_done = 0;
+  int meeting_writes_flagged_done = 0;
+  int meeting_writes_flagged_lost = 0;
+
+  function automatic string meeting_position(input real offset);
+    if (offset < 0.0) return $sformatf("%0.1f ns before", -offset);
+    return $sformatf("%0.1f ns after", offset);
+  endfunction
+
+  // The request rises 1 ps after a falling edge, and the core reset starts `delay` ns after it
+  task automatic access_meets_core_reset(input bit we, input logic [9:0] addr, input logic [31:0] data,
+      input real delay, output logic [31:0] rdata);
+    realtime start;
+    host_after_fall();
+    start = $realtime;
+    if (delay < 0.0) fail("bench: a core reset timed before the request it should meet");
+    fork
+      reg_access(we, addr, data, rdata);
+      begin
+        #(delay);
+        core_reset_pulse();
+      end
+    join
+    if (access_request_time != start) fail("bench: the met access did not start on the falling edge it was timed from");
+  endtask
+
+  task automatic meeting_status(output bit dropped);
+    logic [31:0] status;
+    wait_port_out_of_reset();
+    reg_read(ADDR_STATUS, status);
+    dropped = status[STATUS_ACCESS_DROPPED];
+    expect_true(status[STATUS_CORE_RESET_SEEN], $sformatf("STATUS %08h after a core reset, CORE_RESET_SEEN clear",
+                                                          status));
+
+    // Both sticky bits are write-1-to-clear
+    reg_write(ADDR_STATUS, 32'h3);
+    reg_read(ADDR_STATUS, status);
+    expect_true(status[1:0] == 2'b00, $sformatf("STATUS %08h after a write of 3, the sticky bits stay set", status));
+  endtask
+
+  task automatic test_reset_meeting();
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] select;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    logic [63:0] entry;
+    bit dropped;
+    real take;
+    real offset;
+    int span;
+    string read_outcomes;
+    string write_outcomes;
+    watchdog_ns = $realtime + 400000.0;
+    $display("TEST reset_meeting: a core reset of the minimum length starting in each core clock of the two ",
+             "cfg_clk cycles before the port takes the acknowledge of a CAL_THRESHOLD read, and of a tap ",
+             "memory write. The read returns the register, or zero with ACCESS_DROPPED; the write is done, or ",
+             "flagged and either done or not.");
+    power_up();
+    clear_status();
+    span = int'($ceil(2.0 * CFG_PERIOD / core_period()));
+    select = tap_select_word(2, 1, 37);
+    read_outcomes = "";
+    write_outcomes = "";
+
+    // The mirrors cannot tell which side of the meeting a case falls on, so each outcome is
+    // checked here and the mirrors are put back in step after a last reset.
+    hooks_on = 1'b0;
+
+    // Reads
+    for (int k = -MEETING_MARGIN; k < span + MEETING_MARGIN; k++) begin
+      reg_write(ADDR_CAL_THRESHOLD, MEETING_THRESHOLD);
+
+      // The reference access waits one idle cycle, as the met access does, because a request
+      // straight after another takes a cycle longer while the last acknowledge falls.
+      host_after_fall();
+      reg_read(ADDR_CAL_THRESHOLD, value);
+      checks_register++;
+      if (value != MEETING_THRESHOLD)
+        fail($sformatf("CAL_THRESHOLD reads %08h before the reset, expected %08h", value, MEETING_THRESHOLD));
+
+      // The port takes the acknowledge half a cycle before the falling edge at which cfg_ack is seen
+      take = (access_cycles - 0.5) * CFG_PERIOD - 0.001;
+      offset = k * core_period() - 2.0 * CFG_PERIOD;
+      access_meets_core_reset(1'b0, ADDR_CAL_THRESHOLD, 32'h0, take + offset, value);
+      meeting_status(dropped);
+      checks_register++;
+      if (value == MEETING_THRESHOLD && !dropped) begin
+        meeting_reads_served++;
+        read_outcomes = {read_outcomes, "v"};
+      end else if (value == 32'h0 && dropped) begin
+        meeting_reads_dropped++;
+        read_outcomes = {read_outcomes, "d"};
+      end else begin
+        read_outcomes = {read_outcomes, "x"};
+        fail({$sformatf("read of CAL_THRESHOLD with a core reset from %s the port takes the acknowledge ",
+                        meeting_position(offset)),
+              $sformatf("returned %08h with ACCESS_DROPPED %0d, expected %08h with it clear or zero with it set",
+                        value, dropped, MEETING_THRESHOLD)});
+      end
+    end
+
+    // Tap memory writes
+    old_entry = random_entry();
+    for (int k = -MEETING_MARGIN; k < span + MEETING_MARGIN; k++) begin
+      do new_entry = random_entry();
+      while (new_entry[31:0] == old_entry[31:0] || new_entry[63:32] == old_entry[63:32]);
+      reg_write(ADDR_TAP_SELECT, select);
+      reg_write(ADDR_TAP_DATA_LOW, old_entry[31:0]);
+      reg_write(ADDR_TAP_DATA_HIGH, old_entry[63:32]);
+      host_after_fall();
+      reg_write(ADDR_TAP_COMMAND, 32'h2);
+      take = (access_cycles - 0.5) * CFG_PERIOD - 0.001;
+      reg_write(ADDR_TAP_DATA_LOW, new_entry[31:0]);
+      reg_write(ADDR_TAP_DATA_HIGH, new_entry[63:32]);
+      offset = k * core_period() - 2.0 * CFG_PERIOD;
+      access_meets_core_reset(1'b1, ADDR_TAP_COMMAND, 32'h2, take + offset, value);
+      meeting_status(dropped);
+
+      reg_write(ADDR_TAP_SELECT, select);
+      reg_write(ADDR_TAP_COMMAND, 32'h1);
+      reg_read(ADDR_TAP_DATA_LOW, low);
+      reg_read(ADDR_TAP_DATA_HIGH, high);
+      entry = {high, low};
+      checks_tap_entry++;
+      if (entry == new_entry && !dropped) begin
+        meeting_writes_done++;
+        write_outcomes = {write_outcomes, "w"};
+      end else if (entry == new_entry) begin
+        meeting_writes_flagged_done++;
+        write_outcomes = {write_outcomes, "f"};
+      end else if (entry == old_entry && dropped) begin
+        meeting_writes_flagged_lost++;
+        write_outcomes = {write_outcomes, "l"};
+      end else if (!dropped) begin
+        write_outcomes = {write_outcomes, "x"};
+        fail({$sformatf("tap write with a core reset from %s the port takes the acknowledge left ",
+                        meeting_position(offset)),
+              $sformatf("ACCESS_DROPPED clear, but the entry holds %016h, expected %016h", entry, new_entry)});
+      end else begin
+        write_outcomes = {write_outcomes, "x"};
+        fail({$sformatf("flagged tap write with a core reset from %s the port takes the acknowledge left ",
+                        meeting_position(offset)),
+              $sformatf("the entry at %016h, expected the written %016h or the old %016h", entry, new_entry,
+                        old_entry)});
+      end
+      tap_set(2, 1, 37, entry, edge_count, edge_count);
+    end
+    hooks_on = 1'b1;
+
+    $display("NOTE reset_meeting reads: %0d returned CAL_THRESHOLD, %0d returned zero with ACCESS_DROPPED",
+             meeting_reads_served, meeting_reads_dropped);
+    $display("NOTE reset_meeting tap writes: %0d done, %0d flagged and done, %0d flagged and not done",
+             meeting_writes_done, meeting_writes_flagged_done, meeting_writes_flagged_lost);
+    $display("NOTE reset_meeting outcomes by core clock from %s the acknowledge is taken: reads %s, writes %s",
+             meeting_position(-MEETING_MARGIN * core_period() - 2.0 * CFG_PERIOD), read_outcomes, write_outcomes);
+    checks_event++;
+    if (meeting_reads_served == 0 || meeting_reads_dropped == 0)
+      fail($sformatf("the core-reset sweep over a read gave %0d reads of the register and %0d dropped reads, %s",
+                     meeting_reads_served, meeting_reads_dropped, "so it missed one side of the acknowledge"));
+
+    // Mirrors back in step
+    status_dropped = 1'b0;
+    status_dropped_unknown = 1'b0;
+    core_reset_pulse();
+    wait_port_out_of_reset();
+    clear_status();
+    read_all_registers();
+    tap_check_entry(2, 1, 37);
   endtask
 
   // ------------------------------------------------------------------
@@ -4589,6 +4874,7 @@ module seille_hfb_tb;
       "alt_rate": test_alt_rate();
       "calibration": test_calibration();
       "cal_meetings": test_cal_meetings();
+      "calibration_hold": test_calibration_hold();
       "core_reset": begin
         test_core_reset();
         test_both_resets();
@@ -4601,6 +4887,7 @@ module seille_hfb_tb;
       end
       "switch_resets": test_switch_resets();
       "held_request": test_held_request();
+      "reset_meeting": test_reset_meeting();
       "late_reload": begin
         test_late_reload();
         test_reset_shadow();
