@@ -79,7 +79,6 @@
       "+test=rate_switch",
       "+test=registers",
       "+test=held_request",
-      "+test=reset_meeting",
       "+test=late_reload",
       "+test=scan",
       "+test=arith"

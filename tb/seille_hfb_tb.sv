@@ -4878,6 +4878,7 @@ module seille_hfb_tb;
       "core_reset": begin
         test_core_reset();
         test_both_resets();
+        test_reset_meeting();
       end
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
