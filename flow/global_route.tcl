@@ -20,6 +20,16 @@ set_false_path -setup -from [get_clocks clk_b] -through [get_ports band*] -to [g
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_clock_wire_rc
+
+# The scan inputs reach chain heads anywhere in the core, on leaves up to
+# 35 ps later than the mean arrival that their budget starts from. In run 29
+# this stage repaired scan_in[2]'s head against flow.sdc's early budget, and
+# the routed, extracted block read -1.1 ps at FF there, which no flavour swap
+# can lift (the port buffer is the only cell and is already RVT). Their hold
+# is repaired here against a budget 20 ps earlier still, which costs a few
+# delay cells on 16 nets with a 4 ns setup budget.
+set scan_in_early_ps -30
+set_input_delay {*}[at_mean_arrival scan_clk] -min $scan_in_early_ps [get_ports scan_in*]
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
