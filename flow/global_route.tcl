@@ -23,11 +23,11 @@ set_clock_wire_rc
 
 # The scan inputs reach chain heads anywhere in the core, on leaves up to
 # 35 ps later than the mean arrival that their budget starts from. In run 29
-# this stage repaired scan_in[2]'s head against flow.sdc's early budget, and
-# the routed, extracted block read -1.1 ps at FF there, which no flavour swap
-# can lift (the port buffer is the only cell and is already RVT). Their hold
-# is repaired here against a budget 20 ps earlier still, which costs a few
-# delay cells on 16 nets with a 4 ns setup budget.
+# the routed, extracted block read -1.1 ps at FF on scan_in[2]'s head, which
+# no flavour swap can lift (the port buffer is the only cell and is already
+# RVT). Their hold is repaired here against a budget 20 ps earlier than
+# flow.sdc's, which costs a few delay cells on 16 nets with a 4 ns setup
+# budget.
 set scan_in_early_ps -30
 set_input_delay {*}[at_mean_arrival scan_clk] -min $scan_in_early_ps [get_ports scan_in*]
 set_dont_use $dont_use_cells
@@ -115,6 +115,18 @@ restore_fixed
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# Second hold pass
+# The routes and legalization after the repair can take hold back. In run
+# 29 scan_in[2]'s head, which the repair had left alone, read -18.6 ps
+# against its budget here, so hold is repaired once more on the final
+# global routes.
+repair_timing -hold -hold_margin $hold_margin_ps
+restore_fixed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_hold.rpt
 estimate_parasitics -global_routing
 
 # Antennas
