@@ -568,9 +568,10 @@ from its merged RTL, so H2 to H4 cover the ECO only.
        test reads. The bench patch only adds lines (``eco/apply.sh``
        refuses a removed or changed line), and every frozen test runs
        unchanged in the ECO's bench check.
-     - The ECO's bench check (``make eco-bench``): the 12 frozen runs, each
-       followed by its release 1.4 test; ``scripts/eco/cases.sh``, a bench
-       diff that changes a frozen line
+     - The bench's register sweep in ``test=registers``, and every bench
+       run followed by its overrange checks (release 1.4's sign-off, run
+       29); at commit 588ebc1 the ECO's bench check and
+       ``scripts/eco/cases.sh``
    * - H2
      - The plan's 24 new flops appended to one chain's end leave the core
        chains 603 to 628 flops long, against their balance within one flop,
@@ -637,6 +638,7 @@ Release 1.4 findings
      - No access starts while the core is in reset, so the read data keeps
        the word that the acknowledge stands for
        (``hfb_core_regs``).
-     - ``test=reset_meeting``: a read and a tap-memory write, the reset
-       swept over every core clock of the window
+     - ``test=core_reset``, which ends with a sweep of the reset's start
+       over every core clock around the port's acknowledge, for a read and
+       for a tap-memory write (39 mismatches on the RTL without the mend)
 

@@ -7,58 +7,85 @@ One layout serves the three modes (full span on ``clk_a``, alternate rate on
 it. The behaviour at the ports and registers is in the Seille-HFB interface
 specification and the design behind it in the Seille-HFB specification.
 
-Unless stated otherwise, the figures come from run 20, release 1.2's run
-(run record "Run 20: release 1.2"): ``make signoff`` on a fresh clone of
-commit 4edabf4 with an empty build folder. That database passes every check
-of the sign-off command (SIGNOFF PASS). Release 1.2 shrinks the outline
-from release 1.1's 163.242 x 202.770 um to 161.298 x 200.340 um, so every
-pin, strap and feed point below has moved from release 1.1's place, and the
-block's clock arrivals have changed by a few ps. The section "Clocks", the
-port budgets and margins and the estimates give the figures of run 25
-instead (run record "Run 25: release 1.3"), the release run of release
-1.3's commit 1655014, which keeps the outline, pins and grid of release 1.2
-and also passes every check of the sign-off command. The hand-off views
-were rebuilt from run 25's database.
+Unless stated otherwise, the figures come from the release build of run 29,
+the shipped layout of release 1.4 (run record "Run 29: release 1.4"). That
+build is ``make signoff SIGNOFF_RUN_ARGS=--record`` on a fresh clone with an
+empty build folder, at commit cc16521. The commit differs from bbb698a, on
+which the clone's flow started, only in the sign-off configuration and the
+list of open items, so no flow input changed. The build lays out the merged
+RTL with release 1.3's flow, to which only two hold repairs in global
+routing were added. The outline, pin and supply tables are printed from the
+release build's final database. The clock figures come from ``make
+flow-check-clocks`` and the sign-off command in that run, the rate-switch
+figures from its ``make sim-rate-switch``, and the port budget figures from
+the views that its ``make views`` wrote. Only the PLL pin nets' wire has no
+source in the release build and is kept from run 23, which is named where it
+stands. The sign-off command passed on the release build, and two own checks
+of ``make signoff`` are open (section "Release 1.4").
 
 Release 1.4
 -----------
 
-Release 1.4 adds the OVERRANGE and OVERRANGE_TAKE core registers (Seille-HFB
-interface specification, section "Output overrange status") by a functional
-ECO on release 1.3's routed database. For the top it changes the following:
+Release 1.4 adds the OVERRANGE and OVERRANGE_TAKE core registers and fixes
+a core-register read met by a core reset. It is a new layout of the merged
+RTL, built with release 1.3's flow (run 29). The registers were first built
+as a functional ECO on release 1.3's layout (run 27), but that ECO is not
+the shipped layout, and none of its figures apply to release 1.4. Against
+release 1.3 the top sees the following changes:
 
-* Nothing at the pins. The outline, the pins' shapes, layers and order, the
-  supply grid and the feed points are release 1.3's, and the ECO's LEF is
-  compared with the base's byte for byte (``make eco-lef-same``).
-* The netlist, the SPEF and the timing models are new: the ECO adds 469
-  cells and removes 88, and routes 961 nets (run 27). ``make eco-liberty``
-  lists every port arc that moved by more than 0.5 ps against the base's
-  models. In run 27 the stream outputs' clock to output moved by up to
-  +5.4 ps at SS, ``scan_out`` by up to +4.6 ps, ``cfg_rdata`` by +3.1 ps
-  and the ``cfg_wdata`` constraints by up to 3.2 ps. For the registers
-  checked, the register, its output wire and its clock leaf are the
-  base's, so the moves come through the clock arrival; the net behind
-  them was not traced.
-* The host can read the two new registers. Releases 1.0 to 1.3 map nothing
-  at 0x030 and 0x031, so software written for them still works.
-* The scan chains keep their ports and trees, and every core chain holds
-  604 or 605 flops (release 1.3: 603 or 604). The ECO's stitching report
-  (``build/eco/flow/reports/eco_scan_stitch.txt``) replaces the base's for
-  pattern generation.
-* Timing at the pins: setup +51.7 ps and hold +6.0 ps at FF in every mode,
-  insertion 327.1 ps in full span and 328.5 ps in the alternate rate at SS,
-  power 54.31 mW at TT on the workload (run 27). These are the ECO build's
-  figures, not yet a release run's.
+* The outline. The floorplan sizes the core from the synthesized cells, so
+  the die is now 161.35 x 200.61 um and the core 157.03 x 196.29 um
+  (release 1.3: 161.30 x 200.34 um and 156.98 x 196.02 um).
+* The pins. Every pin keeps its edge and layer, but the west and east pins
+  moved with the taller die. On the west edge band 0 kept its place,
+  band 1, band 2, ``clk_b`` and ``core_rst_n`` moved 0.096 um north, band 3
+  moved 0.192 um and ``clk_a`` 0.384 um. The three pins between lanes 1
+  and 2 therefore now run ``clk_b``, ``core_rst_n``, ``clk_a`` from south
+  to north (release 1.3: ``clk_a``, ``clk_b``, ``core_rst_n``). On the east
+  edge the span of the stream pins moved 0.192 um north, and
+  ``m_axis_tvalid``, which sits among the TDATA pins, moved 2.016 um south.
+  The north pins did not move. The top must take every pin from the new
+  LEF.
+* The supply. The M9 straps keep their width and x positions and now run
+  up to 198.459 um (release 1.3: 198.189 um). The feed points that
+  ``scripts/bump_sources.tcl`` writes from the release build's database are
+  release 1.3's.
+* The views. The netlist, the SPEF, the timing models, the LEF and the GDS
+  are new. So is the scan stitching report of the flow's scan stage, which
+  pattern generation must use. Every core chain now holds 604 or 605 flops
+  (release 1.3: 603 or 604).
+* The registers. The host can read OVERRANGE (0x030) and OVERRANGE_TAKE
+  (0x031), which the Seille-HFB interface specification describes in
+  section "Output overrange status". Releases 1.0 to 1.3 map nothing at
+  0x030 and 0x031, so software written for them still works.
+* A read met by a core reset. A core-register read whose acknowledge the
+  core raised before a core reset now returns the register, or zero with
+  ACCESS_DROPPED set. Before the fix such a read could return zero with
+  ACCESS_DROPPED clear.
+* Timing at the pins. The port registers see ``clk_a`` and ``clk_b`` at
+  most 1.5 ps earlier than in release 1.3, and ``cfg_clk`` 11.8 ps earlier
+  at SS (section "Clocks"). Every port budget is met (section "Port
+  budgets"). The worst setup slack is +45.9 ps at SS and the worst hold
+  slack +6.4 ps at FF in every mode (release 1.3: +41.9 and +6.2 ps).
+
+On the release build the sign-off command ended in SIGNOFF PASS with 27
+checks passed. With ``--release``, which also compares the locked limits and
+the renewed record, it ended in SIGNOFF PASS with 29 checks passed and 20 of
+20 record items. Two own checks of ``make signoff`` fail and stand as open
+items. ``make calibration-hold`` fails because calibration moves designed
+taps, which leaves requirement 5 open (Seille-HFB interface specification,
+section "Calibration"). ``make flow-check-clocks`` fails on the flow's skew
+goal (section "Clocks").
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its origin at the south-west corner. Inside
-it the block uses M1 to M7 for signals (M2 to M7 are routed in run 20) and
-M8 and M9 for its supply straps, on which the chip's grid lands. The south
-edge carries no pin.
+it the block uses M1 to M7 for signals (M2 to M7 are routed in release 1.4)
+and M8 and M9 for its supply straps, on which the chip's grid lands. The
+south edge carries no pin.
 
-.. list-table:: Outline (run 20)
+.. list-table:: Outline (release 1.4)
    :header-rows: 1
 
    * - Item
@@ -66,58 +93,62 @@ edge carries no pin.
      - Area (um2)
      - Origin (um)
    * - Die
-     - 161.30 x 200.34
-     - 32,314
+     - 161.35 x 200.61
+     - 32,369
      - (0.00, 0.00)
    * - Core
-     - 156.98 x 196.02
-     - 30,771
+     - 157.03 x 196.29
+     - 30,824
      - (2.16, 2.16)
 
 Pins are on M4 on the west and east edges and on M5 on the north edge. A
 position is the centre of the pin along its edge, measured from the die's
 south-west corner, so it is a y value on the west and east edges and an x
 value on the north edge. Every bus is placed as one group, and the closest
-pins are 0.096 um apart (run 20).
+pins are 0.096 um apart.
 
-=====  ====  =====  =========  =======  ============
-Edge   Pins  Layer  From (um)  To (um)  Closest (um)
-=====  ====  =====  =========  =======  ============
-west   199   M4     45.036     155.340  0.096
-north  114   M5     104.940    134.892  0.096
-east   33    M4     98.604     101.676  0.096
-=====  ====  =====  =========  =======  ============
+.. table:: Pins per edge (release 1.4)
 
-=====  ==================  =========  ====  =====  =========  =======
-Edge   Port                Direction  Pins  Layer  From (um)  To (um)
-=====  ==================  =========  ====  =====  =========  =======
-west   band0_data[47:0]    input      48    M4     45.036     49.644
-west   band0_valid         input      1     M4     46.860     46.860
-west   band1_data[47:0]    input      48    M4     92.556     97.164
-west   band1_valid         input      1     M4     94.380     94.380
-west   clk_a               input      1     M4     100.044    100.044
-west   clk_b               input      1     M4     100.140    100.140
-west   core_rst_n          input      1     M4     100.236    100.236
-west   band2_data[47:0]    input      48    M4     103.212    107.820
-west   band2_valid         input      1     M4     107.724    107.724
-west   band3_data[47:0]    input      48    M4     150.732    155.340
-west   band3_valid         input      1     M4     155.244    155.244
-north  cfg_rdata[31:0]     output     32    M5     104.940    112.428
-north  cfg_clk             input      1     M5     105.420    105.420
-north  cfg_addr[9:0]       input      10    M5     105.516    106.380
-north  cfg_ack             output     1     M5     106.476    106.476
-north  cfg_req             input      1     M5     109.068    109.068
-north  cfg_rst_n           input      1     M5     109.164    109.164
-north  cfg_wdata[31:0]     input      32    M5     109.260    112.236
-north  cfg_we              input      1     M5     112.332    112.332
-north  scan_out[15:0]      output     16    M5     125.772    127.500
-north  scan_clk            input      1     M5     127.212    127.212
-north  scan_en             input      1     M5     127.308    127.308
-north  scan_mode           input      1     M5     127.404    127.404
-north  scan_in[15:0]       input      16    M5     133.452    134.892
-east   m_axis_tdata[31:0]  output     32    M4     98.604     101.676
-east   m_axis_tvalid       output     1     M4     101.580    101.580
-=====  ==================  =========  ====  =====  =========  =======
+   =====  ====  =====  =========  =======  ============
+   Edge   Pins  Layer  From (um)  To (um)  Closest (um)
+   =====  ====  =====  =========  =======  ============
+   west   199   M4     45.036     155.532  0.096
+   north  114   M5     104.940    134.892  0.096
+   east   33    M4     98.796     101.868  0.096
+   =====  ====  =====  =========  =======  ============
+
+.. table:: Pins per port (release 1.4)
+
+   =====  ==================  =========  ====  =====  =========  =======
+   Edge   Port                Direction  Pins  Layer  From (um)  To (um)
+   =====  ==================  =========  ====  =====  =========  =======
+   west   band0_data[47:0]    input      48    M4     45.036     49.644
+   west   band0_valid         input      1     M4     46.860     46.860
+   west   band1_data[47:0]    input      48    M4     92.652     97.260
+   west   band1_valid         input      1     M4     94.476     94.476
+   west   clk_b               input      1     M4     100.236    100.236
+   west   core_rst_n          input      1     M4     100.332    100.332
+   west   clk_a               input      1     M4     100.428    100.428
+   west   band2_data[47:0]    input      48    M4     103.308    107.916
+   west   band2_valid         input      1     M4     107.820    107.820
+   west   band3_data[47:0]    input      48    M4     150.924    155.532
+   west   band3_valid         input      1     M4     155.436    155.436
+   north  cfg_rdata[31:0]     output     32    M5     104.940    112.428
+   north  cfg_clk             input      1     M5     105.420    105.420
+   north  cfg_addr[9:0]       input      10    M5     105.516    106.380
+   north  cfg_ack             output     1     M5     106.476    106.476
+   north  cfg_req             input      1     M5     109.068    109.068
+   north  cfg_rst_n           input      1     M5     109.164    109.164
+   north  cfg_wdata[31:0]     input      32    M5     109.260    112.236
+   north  cfg_we              input      1     M5     112.332    112.332
+   north  scan_out[15:0]      output     16    M5     125.772    127.500
+   north  scan_clk            input      1     M5     127.212    127.212
+   north  scan_en             input      1     M5     127.308    127.308
+   north  scan_mode           input      1     M5     127.404    127.404
+   north  scan_in[15:0]       input      16    M5     133.452    134.892
+   east   m_axis_tdata[31:0]  output     32    M4     98.796     101.868
+   east   m_axis_tvalid       output     1     M4     99.564     99.564
+   =====  ==================  =========  ====  =====  =========  =======
 
 The band lanes run from south to north in the order of their pins, and the
 two PLL clocks and the core reset sit together between lanes 1 and 2. These
@@ -135,14 +166,16 @@ The block has one supply, VDD and VSS, at 0.7 V nominal (0.63 V at the slow
 corner). Its supply pins are the M9 straps, which run the whole height of
 the die:
 
-===  =====  =========  ======  ==========  ==========  =========  ==========  ================
-Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
-===  =====  =========  ======  ==========  ==========  =========  ==========  ================
-VSS  M9     vertical   28      1.800       3.560       154.760    5.600       2.151 to 198.189
-VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 198.189
-===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+.. table:: Supply pins (release 1.4)
 
-First and last are the x positions of the straps' centre lines (run 20).
+   ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+   Net  Layer  Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)  Extent (um)
+   ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+   VSS  M9     vertical   28      1.800       3.560       154.760    5.600       2.151 to 198.459
+   VDD  M9     vertical   28      1.800       6.360       157.560    5.600       2.151 to 198.459
+   ===  =====  =========  ======  ==========  ==========  =========  ==========  ================
+
+First and last are the x positions of the straps' centre lines.
 Below M9 the grid has M8 straps, small M7 landings, M5 and M6 straps over the
 core and over the macros' M4 supply pins, and M1 and M2 rails.
 
@@ -155,7 +188,7 @@ up from the VDD array, and 16 um pads. A pad feeds the M9 straps of its net
 that pass under it, at three points 6 um apart on each, and only a pad that
 lies wholly on the die counts. Because the block may land anywhere on the
 array, the analysis takes its worst placement: the array offset at which the
-core point farthest from a pad of its own rail is farthest. On the block's
+core point farthest from a pad of its own rail is farthest. On release 1.4's
 die that is the VDD array's origin at (7.5, 7.5) um from the die's lower
 left corner, which lands 6 VDD pads and 12 VSS pads on the block and leaves
 a core point 78.3 um from the nearest VDD pad. A chip whose bumps are
@@ -172,9 +205,9 @@ the block's share of the chip's budget. The drops of the bumps, the package
 and the chip's own grid above M9 add to it, so the chip must fit them into
 its remaining share.
 
-Run 20's sign-off read 1.92% (13.4 mV) on VDD and 1.40% (9.8 mV) on VSS
-with the feed points above, which leaves the chip 1.08 points of the 3% on
-VDD. Those figures rest on the SRAM power estimates below.
+The release build's sign-off read 2.00% (14.0 mV) on VDD and 1.39% (9.7 mV)
+on VSS with the feed points above, which leaves the chip 1.00 point of the
+3% on VDD. Those figures rest on the SRAM power estimates below.
 
 Clocks
 ------
@@ -211,16 +244,19 @@ Clocks
 The two PLL clocks meet in the clock switch at the core's centre, which
 drives one tree for the core. Every clock net that drives no flop or macro
 clock pin, the two PLL pin nets among them, is routed on M6 and M7 with
-double spacing (specification, section "Clock routing"). Both pin nets run
-on M6 for 82.5 um from the pins to the switch, with 8.93 and 9.75 fF of
-wire. The insertion delay below is the latest arrival at any sink of that
-tree (flops and macro clock pins), with the mode's 5% derates, measured by
-``flow/report_clocks.tcl`` on run 25's final database with extracted
-parasitics. The port-register column is the mean arrival at the registers
-behind the ports, midway between early and late, as run 25's sign-off
-computes it. This is the reference of every port budget below.
+double spacing (specification, section "Clock routing"). In release 1.3
+both pin nets ran on M6 for 82.5 um from the pins to the switch, with 8.93
+and 9.75 fF of wire (run record "Run 23: release 1.3's builds"). These
+figures were not measured again for release 1.4. The insertion delay below
+is the latest arrival at any sink of the core tree (flops and macro clock
+pins), with the mode's 5% derates, measured by ``flow/report_clocks.tcl``
+(``make flow-check-clocks``) on the release build's final database with
+extracted parasitics. The port-register column is the mean arrival at the
+registers behind the ports, midway between early and late, as the release
+build's sign-off computes it. This is the reference of every port budget
+below.
 
-.. list-table:: Core clock arrivals from the pin (run 25)
+.. list-table:: Core clock arrivals from the pin (release 1.4)
    :header-rows: 1
 
    * - Clock
@@ -231,65 +267,74 @@ computes it. This is the reference of every port budget below.
      - Skew (ps)
    * - ``clk_a``
      - SS
-     - 326.0
-     - 308.3
-     - 288.2
-     - 58.7
+     - 322.5
+     - 307.9
+     - 287.9
+     - 77.4
    * - ``clk_a``
      - TT
-     - 248.7
-     - 233.4
-     - 218.5
-     - 44.2
+     - 246.0
+     - 233.1
+     - 218.2
+     - 61.9
    * - ``clk_a``
      - FF
-     - 206.5
-     - 192.6
-     - 180.6
-     - 36.5
+     - 204.9
+     - 192.3
+     - 180.2
+     - 53.7
    * - ``clk_b``
      - SS
-     - 328.3
-     - 310.5
-     - 290.5
-     - 58.7
+     - 323.2
+     - 308.6
+     - 289.0
+     - 77.4
    * - ``clk_b``
      - TT
-     - 250.3
-     - 235.0
-     - 220.2
-     - 44.2
+     - 246.6
+     - 233.7
+     - 219.1
+     - 61.9
    * - ``clk_b``
      - FF
-     - 207.9
-     - 194.0
-     - 182.0
-     - 36.5
+     - 205.5
+     - 192.9
+     - 181.1
+     - 53.7
 
 The limits are 350 ps of insertion from each PLL pin and 80 ps of skew, in
-both functional modes. Against release 1.2 (run 20) the port registers'
-arrival at SS is 288.2 ps on ``clk_a`` (288.1) and 290.5 ps on ``clk_b``
-(297.2), so a top balanced to release 1.2 must move its ``clk_b`` budgets
-by about 7 ps. ``clk_b`` now trails ``clk_a`` by 2.2 ps at every sink,
-where it trailed by 9.4 ps when its pin net ran on M4. The skew at SS is
-58.7 ps (62.1 ps in release 1.2), set by the macro clock pins, which lead
-the flop mean by 33.2 to 40.9 ps at SS (11.8 to 22.6 ps at FF) after the
-lead trim of the timing ECO. A second build of the same commit wrote the
-same layout; run 23's two builds of one commit gave arrivals within 0.4 ps
-of each other (run records "Run 23: release 1.3's builds" and "Run 25:
-release 1.3"). The register port's registers see ``cfg_clk`` 128.2 ps
-after the pin at SS, 94.1 ps at TT and 75.8 ps at FF, and in scan shift the
-port registers see ``scan_clk`` 346.6 ps, 262.8 ps and 217.3 ps after it
-(run 25's sign-off).
+both functional modes. Against release 1.3 (run 25) the port registers'
+arrival at SS is 287.9 ps on ``clk_a`` (288.2) and 289.0 ps on ``clk_b``
+(290.5), and at FF 180.2 ps (180.6) and 181.1 ps (182.0). A top balanced
+to release 1.3 must therefore move its ``clk_a`` and ``clk_b`` budgets by
+at most 1.5 ps. ``clk_b`` now trails ``clk_a`` by 1.1 ps at SS, where it
+trailed by 2.2 ps in release 1.3.
 
-With ideal 50% PLL clocks the shortest phase at the switch output is 474.7 ps
-at SS and 486.3 ps at FF on run 20's database (``make sim-rate-switch``
-inside run 20's ``make signoff``). The limit is 450 ps, so duty cycle error
-and jitter at the PLL pins must stay within 24.7 ps at SS. The same check's
-estimate with 5% OCV on the switch path, which it prints and does not
-judge, is 465.8 ps at SS, which leaves 15.8 ps. The record of this
-simulation at spread phase offsets on earlier databases is run record "Run
-11: rate switch at spread phase offsets, run 06's database".
+The skew at SS is 77.4 ps (58.7 ps in release 1.3) and is set by the flops
+alone. In full span the earliest flop sees the clock at 245.1 ps, 21.9 ps
+before the earliest macro clock pin. That flop hangs on a first-level buffer
+of the correlator's accumulate-gate tree (run record "Run 29: release 1.4",
+section "The skew"). The skew meets the specification's limit of 80 ps but
+not release 1.3's goal of 70 ps, on which ``make flow-check-clocks`` fails,
+and the miss stands as an open item. The macro clock pins lead the flop mean
+by 32.7 to 41.0 ps at SS (release 1.3: 33.2 to 40.9 ps) and by 15.1 to 22.4
+ps at FF (11.8 to 22.6 ps) after the lead trim of the timing ECO. The
+clock-tree stage does not repeat exactly. Build 29c, of the same flow
+inputs, read up to 0.9 ps more insertion and 1.3 ps more skew at SS than the
+release build (same run record, section "Figures").
+
+The register port's registers see ``cfg_clk`` 116.4 ps after the pin at SS,
+85.9 ps at TT and 69.4 ps at FF (release 1.3: 128.2, 94.1 and 75.8 ps).
+In scan shift the port registers see ``scan_clk`` 345.1 ps, 261.8 ps and
+216.4 ps after it (release 1.3: 346.6, 262.8 and 217.3 ps). Both come from
+the release build's sign-off.
+
+With ideal 50% PLL clocks the shortest phase at the switch output is
+474.9 ps at SS and 486.3 ps at FF on the release build's database (``make
+sim-rate-switch`` inside its ``make signoff``). The limit is 450 ps, so duty
+cycle error and jitter at the PLL pins must stay within 24.9 ps at SS. The
+same check's estimate with 5% OCV on the switch path, which it prints and
+does not judge, is 465.8 ps at SS, which leaves 15.8 ps.
 
 Port budgets
 ------------
@@ -346,24 +391,25 @@ modes ``scan_en`` is low, so neither ``scan_in`` nor ``scan_out`` carries a
 live value. They keep a bound of one ``scan_clk`` period, and their hold
 checks are cut. ``scan_mode`` must be static in every mode.
 
-Run 25's sign-off met every budget. The worst hold slack is +6.2 ps at FF
-in every mode (release 1.0: +4.8 ps in scan shift, +5.5 ps in the
-functional modes). The timing models of ``make views`` leave at least
-35.8 ps of hold margin at FF against the budget of 0, on the band inputs
-(release 1.2: 45.8 ps on the same inputs), and the smallest setup margin
-is 267.3 ps on the stream outputs at SS (``build/views/port_budgets.txt``,
-run 25). Hold inside the block is timed with the block alone; flat timing
-at the top, with the chip's own parasitics and clock arrival, may read a
-few picoseconds less, so the top should check hold on the block's registers
-flat or with these margins in mind.
+The release build's sign-off met every budget. The worst hold slack is +6.4
+ps at FF in every mode (release 1.3: +6.2 ps). The timing models that ``make
+views`` built from the release build's database leave at least 39.4 ps of
+hold margin at FF against the budget of 0, on the register port's inputs,
+and 39.9 ps on the band inputs (release 1.3: 35.8 ps on the band inputs).
+The smallest setup margin is 260.0 ps, on the stream outputs at SS (release
+1.3: 267.3 ps). These margins are from the views' budget report
+(``port_budgets.txt`` of the release build). Hold inside the block is timed
+with the block alone. Flat timing at the top, with the chip's own parasitics
+and clock arrival, may read a few picoseconds less, so the top should check
+hold on the block's registers flat or with these margins in mind.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz on ``scan_clk`` with ``scan_mode`` and
 ``scan_en`` high. There are 16 chains, each from ``scan_in[n]`` to
-``scan_out[n]``: chains 0 to 14 hold 603 or 604 core flops each and chain 15
-holds the register port's 94 flops (run 20). The scan flops have an
+``scan_out[n]``: chains 0 to 14 hold 604 or 605 core flops each and chain 15
+holds the register port's 94 flops (release 1.4). The scan flops have an
 inverted output only, so every chain inverts at every flop. The four flops
 of the clock switch run on the PLL clocks and are on no chain, and neither
 are the synchronisers' first stages.
@@ -411,9 +457,10 @@ register port sees its own reset while it sees the core reset, so the two
 must overlap for at least the minimum length. Both PLL clocks must run while
 the clock switch settles, because it has no reset. Each side opens only after
 it has seen the other side's enable low, and a flop on a stopped clock keeps
-the value it powered up with. From an unknown start the switch output was
-known 4,960 ps after the rate register first loaded (run record "Run 11").
-Either reset may then be released first.
+the value it powered up with. In the release build's rate-switch
+simulation the switch output was known at most 4,951 ps after the rate
+register first loaded from an unknown start. Either reset may then be
+released first.
 
 A reset of one domain alone leaves the core clock where it is. After a core
 reset the stream and calibration are off until the host enables them again.
@@ -441,10 +488,13 @@ moving the clock, so the stream must be enabled again after it too. A RATE
 write during a core reset completes the switch and is acknowledged, and a
 cfg reset during a switch lets it complete with the new select kept.
 
-In run 20 the new clock reached the flops within 5.03 ``clk_b`` cycles of
-the select's change (limit 8), switching both ways at 10 phase offsets per
-corner, at SS and FF. The register port's own steps (the hold handshake and the status
-synchronisers on ``cfg_clk``) add to that before the acknowledge.
+In the release build's rate-switch simulation the new clock reached the
+flops within 5.04 ``clk_b`` cycles of the select's change (limit 8). It
+switched both ways 10 times at each of 10 phase offsets per corner, at SS
+and FF, and the offsets include those at which the switch's synchronisers
+sample inside their setup and hold window. The register port's own steps
+(the hold handshake and the status synchronisers on ``cfg_clk``) add to that
+before the acknowledge.
 
 Estimates
 ---------
@@ -454,14 +504,14 @@ and are estimates:
 
 * every timing path that touches a macro, with the macros' own delays
   derated by 10% either way in every corner,
-* the macro clock lead (33.2 to 40.9 ps at SS and 11.8 to 22.6 ps at FF
-  in run 25) and the hold at the macro inputs,
-* the power, 54.2 mW at TT on the workload in run 25's sign-off (6.1 mW
-  in the clock network, 12.4 mW sequential, 9.6 mW combinational), of which
-  26.1 mW is in the macros, at the requirements' figures of 1.6 mW per
-  256x64, 1.0 mW per 256x32 and 1.4 mW per two-port 128x64 macro (the
-  power analysis reads the kit's SRAM views without their placeholder power
-  figures),
+* the macro clock lead (32.7 to 41.0 ps at SS and 15.1 to 22.4 ps at FF
+  in release 1.4) and the hold at the macro inputs,
+* the power, 54.3 mW at TT on the workload in the release build's
+  sign-off (6.1 mW in the clock network, 12.4 mW sequential, 9.7 mW
+  combinational), of which 26.1 mW is in the macros, at the requirements'
+  figures of 1.6 mW per 256x64, 1.0 mW per 256x32 and 1.4 mW per two-port
+  128x64 macro (the power analysis reads the kit's SRAM views without their
+  placeholder power figures),
 * the IR drop above, which uses that power.
 
 Rebuilding the views

@@ -7,12 +7,13 @@ with an empty build folder, at 8 threads, which builds the block from
 synthesis to GDS and runs the sign-off command and every own check. A
 release is signed off when that run ends in SIGNOFF PASS at the level
 ``seille_hfb``, also with ``--release``, and every own check passes. The RTL
-is frozen since run 05, so the releases differ only in the flow and its
-settings.
+was frozen from run 05 to release 1.3, so releases 1.0 to 1.3 differ
+only in the flow and its settings. Release 1.4 changes the RTL.
 
 =======  =======  ===  =========  ==========  ===========  ===============  ==========
 Release  Commit   Run  Die (um2)  Core (um2)  Utilization  Cell area (um2)  Power (mW)
 =======  =======  ===  =========  ==========  ===========  ===============  ==========
+1.4      cc16521  29   32,369     30,824      56.0%        8,600.4          54.3
 1.3      1655014  25   32,314     30,771      55.9%        8,537.7          54.2
 1.2      4edabf4  20   32,314     30,771      56.1%        8,583.0          54.2
 1.1      cdb482f  16   33,101     31,538      55.2%        8,684.7          54.3
@@ -23,6 +24,66 @@ Cell area is the sign-off command's ``cell_area_um2``, which leaves the taps
 out. Utilization is that of the routed block in the project's floorplan
 check, which counts taps and macros. Power is at TT on the workload, with
 the SRAMs at the specification's estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit cc16521, and its release run is run 29 (run 29's
+record). It adds the output overrange register, OVERRANGE and
+OVERRANGE_TAKE (Seille-HFB interface specification, section "Output
+overrange status"), and mends a core-register read met by a core reset,
+which could return zero with ACCESS_DROPPED clear. The register was first
+built as a functional ECO on release 1.3's layout (run 27), which was never
+released. Release 1.4 is instead a new layout of the merged RTL with
+release 1.3's flow. Its global routing repairs the scan inputs' hold
+against an earlier budget and repairs hold a second time on its final
+routes, because the first build stopped in the timing ECO on a scan-input
+path that no flavour swap could lift. The floorplan sizes the core from the
+synthesized cells, so the die grows by 0.27 um in height and 0.05 um in
+width, to 161.352 x 200.610 um.
+
+The sign-off command ended in SIGNOFF PASS with 27 checks passed and 8 of
+8 goals:
+
+.. code-block:: text
+
+   SIGNOFF PASS seille_hfb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/seille_hfb.toml --release`` on the same build ended
+with:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS seille_hfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two own checks fail and stand in ``signoff/pending``. ``make
+calibration-hold`` shows that calibration moves designed taps, which
+requirement 5 forbids and which needs the customer's decision (Seille-HFB
+specification, section "Open fault of the estimate"). ``make
+flow-check-clocks`` reads a skew at SS of 77.4 ps against release 1.3's
+goal of 70 ps, because one flop of the correlator's accumulate-gate tree
+sits on a first-level buffer. The margins of release 1.4 against release
+1.3:
+
+==================================  =============  =============
+Figure                              1.3 (run 25)   1.4 (run 29)
+==================================  =============  =============
+setup, SS, ps                       +41.9          +45.9
+hold, FF, ps                        +6.2           +6.4
+clock-pin slew at TT, ps            36.1           38.0
+insertion at SS, full span, ps      326.0          322.5
+insertion at SS, alt rate, ps       328.3          323.2
+flop mean at SS, modes apart, ps    2.2            0.7
+skew at SS, ps                      58.7           77.4
+macro lead at SS, ps                33.2 to 40.9   32.7 to 41.0
+power at TT, mW                     54.20          54.34
+routed utilization                  55.9%          56.0%
+cell area, um2                      8,537.7        8,600.4
+SLVT share                          1.94%          1.93%
+IR drop, VDD                        1.82%          2.00%
+wire, mm                            448.6          450.0
+==================================  =============  =============
 
 Release 1.3
 -----------

@@ -416,5 +416,61 @@ said otherwise. A blank cell is a figure the run did not produce.
      - 56.0 routed (cells 8,579 um2)
      - 54.31
 
+   * - 28 calibration estimate: study and bench test
+     - 2c9ead2
+     - floating-point study, ``make calibration-hold`` (fails: 32 of 32 designed taps moved)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 29a release 1.4, merged RTL, first build
+     - 2c9ead2
+     - detailed route (0 violations), timing ECO stopped: hold -1.1 ps at FF in scan shift on scan_in[2]'s chain head
+     - 
+     - 
+     - -1.1 (FF, scan shift)
+     - 
+     - 0
+     - 30,824
+     - 
+     - 
+   * - 29b scan inputs repaired against -30 ps
+     - dbfb69b
+     - global route, stopped: hold -18.6 ps against that budget on the same head
+     - +34.1 (global route)
+     - 0
+     - -18.6 (budget -30 ps)
+     - 
+     - 
+     - 30,824
+     - 
+     - 
+   * - 29c second hold pass at global route
+     - bbb698a
+     - GDS, sign-off run (27 passed, crossings and record failed), flow-check-clocks (skew 78.7 ps against the goal of 70)
+     - +45.2
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 30,824
+     - 
+     - 54.34
+   * - 29 release 1.4: make signoff --record on a fresh clone
+     - cc16521
+     - GDS, SIGNOFF PASS (27 checks; 29 with --release), own checks but calibration-hold and flow-check-clocks (skew 77.4 ps against the goal of 70)
+     - +45.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 30,824
+     - 56.0 routed (cells 8,600 um2)
+     - 54.34
+
 The signoff figures that later runs record go to ``runs/signoff.csv`` (``signoff
 run --record``), first written by run 06.

@@ -10,167 +10,104 @@ correlates them and steps one band's taps by sign-LMS every 4,096 clocks. The
 block is one flat level, `seille_hfb`, in ASAP7 at a 1.0 GHz core clock
 (`clk_a`) and a 0.8 GHz alternate rate (`clk_b`), with full scan.
 
-![Routed database (run 25, release 1.3's build): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
+![Routed database (run 29, release 1.4): macros grey, cells blue, clock gates orange, clock switch red](doc/images/routed.png)
 
-Release 1.3 is commit 1655014, the signed-off release that chip
-integration holds, and its release run is run 25
-([run record](runs/25_release_1_3.rst)). It gives the clock nets a routing
-rule of their own, designs the leaf nets for their slew and trims the
-macro clock leads on the routed database. The run ended in SIGNOFF PASS,
-also with `--release`, and with every own check passed; a second build of
-the same commit met every clock and timing target as well. The figures
-below are run 25's. The die is 161.298 x 200.340 um. Earlier releases and
-the margins between releases are in the
-[release history](doc/release_history.rst).
+Release 1.4 is commit cc16521, and its release run is run 29
+([run record](runs/29_release_1_4.rst)): `make signoff
+SIGNOFF_RUN_ARGS=--record` on a fresh clone with an empty build folder.
+It adds the output overrange register (OVERRANGE at 0x030, OVERRANGE_TAKE
+at 0x031, interface specification, section "Output overrange status") and
+mends a core-register read met by a core reset, which returned zero with
+ACCESS_DROPPED clear. It is a new layout of the merged RTL with release
+1.3's flow, to which global routing adds a second hold pass and an earlier
+hold budget for the scan inputs. The sign-off command ended in SIGNOFF PASS
+(27 checks) and, with `--release`, also SIGNOFF PASS (29 checks, record 20 of 20). Two own checks of
+`make signoff` fail, and both stand in `signoff/pending`: the calibration
+hold test (requirement 5, open) and release 1.3's skew goal of 70 ps
+(77.4 ps, the specification's 80 ps is met). The die is 161.352 x 200.610
+um. The figures below are run 29's release build. Release 1.3, commit
+1655014 (run 25), is the layout that chip integration holds until it takes
+release 1.4, and the release history gives the margins between releases
+([release history](doc/release_history.rst)).
 
-## Release 1.4 (in progress)
+The overrange register was first built as a functional ECO on release
+1.3's layout (runs 26 and 27). That ECO is not shipped. Its stages, patch
+set and sign-off configuration stay in `eco/` and
+`signoff/seille_hfb_eco*.toml`, outside the build and CI, and `make eco`
+runs them at commit 588ebc1.
 
-Release 1.4 adds the output overrange register (OVERRANGE at 0x030 and
-OVERRANGE_TAKE at 0x031, interface specification, section "Output
-overrange status") as a functional ECO on release 1.3's routed database.
-The frozen RTL, bench, model, test inputs, design file and flow scripts are
-those of 1655014, so `make` still rebuilds release 1.3. The change is the
-patch set in `eco/`, which `make eco` applies to a copy and takes through
-the ECO stages (specification, section "Release 1.4: the overrange ECO").
-Its own sign-off configuration is `signoff/seille_hfb_eco.toml`.
+## Targets and results (release 1.4)
 
-![ECO database (run 27): new and repair cells green](doc/images/routed_eco.png)
-
-| Target | Limit | Release 1.3 (run 25) | Release 1.4 ECO (run 27) |
-|---|---|---|---|
-| Sign-off, ECO configuration with its `[frozen]` table | SIGNOFF PASS | (base configuration: PASS) | SIGNOFF PASS, 29 checks, with `--record`; also with `--release` (30 checks, record 20 of 20) |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | kept, but for the listed cells | | kept; 88 cells removed (64 of old cones, 24 freed scan-hop buffers), 22 new clock sinks, 0 base cells moved |
-| Cells added, resized; nets routed again | | | 469 added (22 flops, 373 cone gates, 43 electrical and 31 hold buffers), 272 resized by flavour swaps, 961 nets routed by the ECO (1,564 differ from the base in the frozen check) |
-| Setup, every mode and corner | at least +28.5 ps | +41.9 ps | +51.7 ps |
-| Hold, every mode and corner | at least +4.8 ps in scan shift, +5.5 ps functional | +6.2 ps | +6.0 ps (FF, every mode) |
-| Insertion delay at SS, full span / alternate rate | at most 330.6 ps | 326.0 / 328.3 ps | 327.1 / 328.5 ps |
-| Mean flop arrival of the two modes at SS | within 3 ps | 2.2 ps | 1.4 ps |
-| Skew at SS | at most 70 ps | 58.7 ps | 58.6 ps |
-| Macro clock lead at SS | 32 to 42 ps | 33.2 to 40.9 ps | 32.9 to 41.2 ps |
-| Clock-pin slew at TT | at most 50 ps | 36.1 ps | 36.1 ps (flow's report 37.5 ps) |
-| Power at TT, SRAMs at the estimates | at most 55.0 mW | 54.20 mW | 54.31 mW (on the frozen workload) |
-| Die area | at most 32,650 um2 | 32,314 um2 | 32,314 um2 |
-| Utilization, routed; SLVT share | 56% +- 0.5; at most 28% | 55.9%; 1.94% | 56.0%; 2.38% |
-| Scan chains | core chains within one flop | 603 and 604 | 604 and 605, new stitching report |
-| Layout | 0 router violations, DRC and LVS pass, M7 top signal layer | pass | pass |
-| Static IR drop per rail | at most 3% | 1.82% | 1.82% |
-| Wire | | 448.6 mm | 453.9 mm |
-| Rate switch, both ways | no phase under 450 ps, within 8 cycles | 474.8 ps at SS, 5.02 cycles | 474.9 ps at SS (486.2 ps at FF), pass |
-| Bench on the patched RTL | every frozen test and the overrange tests | | 18 of 18, coverage 99.2% / 97.7%, mutants 30/30 and 19/20 |
-
-Release 1.4 is not released: its release run, `make signoff
-SIGNOFF_RUN_ARGS=--record` on a fresh clone, which builds the base and the
-ECO and runs both configurations, has not been run. The figures above come
-from run 27's second build, the ECO built by `make eco` at commit 38d6dde
-on run 25's release build, with the sign-off command run on it with
-`--record` and then `--release` ([run record](runs/27_overrange_eco_build.rst)); run 26 records the trials
-before it ([run record](runs/26_overrange_eco_trials.rst)).
-
-## Targets and results (release 1.3)
-
-| Target | Limit | Result, run 25 | Source |
-|---|---|---|---|
-| Output samples per 1,000 core clocks | at least 2,000 | 2,000 | bench `test=workload` |
-| Clocks between tap swaps of successive bands | at most 4,096 | 4,096 | bench `test=workload` |
-| Latency at w = 0, d = 3, full span | at most 8 clocks | 8 | bench `test=workload` |
-| Latency, alternate rate | equal to full span | 8 | bench `test=alt_rate` |
-| Die area | at most 33,960 um2; release goal at most 32,650 um2 | 32,314 um2 | signoff goals |
-| Utilization, routed | 56% +- 0.5 | 55.9% | `scripts/check_floorplan.tcl` |
-| Core aspect | 1.25 | 156.978 x 196.020 um, 1.249 | floorplan check |
-| Power at TT on the workload, SRAMs at the estimates | at most 55.0 mW | 54.2 mW: clock 6.1, sequential 12.4, combinational 9.6, SRAM estimates 26.1 | signoff |
-| Setup in every mode and corner, routed | no negative slack, and at least 1.0's +28.5 ps | +41.9 ps worst (SS, full span); second build +41.9 | signoff |
-| Hold in every mode and corner, routed | at least 1.0's +4.8 ps in scan shift and +5.5 ps functional | +6.2 ps worst, at FF in every mode; second build +6.2 | signoff |
-| Clock-pin slew at TT | at most 60 ps; release 1.3 goal at most 50 ps | 36.1 ps; second build 36.1 (worst at SS 50.7 ps, at FF 34.6 ps, both modes) | signoff goal, `flow/report_clocks.tcl` |
-| Insertion delay from each PLL pin at SS | at most 350 ps; release 1.3 at most 330.6 ps | 326.0 ps full span, 328.3 ps alternate rate, in both builds | `flow/report_clocks.tcl` |
-| Mean flop arrival of the two modes at SS | release 1.3: within 3 ps | 2.2 ps apart in both builds | `scripts/check_mode_arrivals.py` |
-| Skew over flops and macro clock pins at SS | at most 80 ps; release 1.3 at most 70 ps | 58.7 ps in both modes and both builds (36.5 ps at FF) | `flow/report_clocks.tcl` |
-| Macro clock lead at SS | within the tree stage's window of 32 to 42 ps | 33.2 to 40.9 ps in both builds, after the lead trim moved 4 macros; every macro path meets timing | `flow/report_clocks.tcl`, `flow/eco_lead.tcl` |
-| SLVT share of placed cells | at most 28% | 1.94% (1,082 of 55,696) | floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, clock nets that drive no flop on M6 and M7 with double spacing, 0 router violations, DRC and LVS pass | signoff |
-| Static IR drop per rail | at most 3% | 1.82% VDD, 1.29% VSS, fed at the worst placement on the assumed bump array | signoff |
-| Scan-hop slew at SS | at most 320 ps | no pin over the limit | signoff |
-| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | shortest phase 474.8 ps at SS (486.3 ps at FF), new clock within 5.02 `clk_b` cycles, both ways, 10 phase offsets a corner | `scripts/rate_switch/check.py` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches | signoff |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the survivor proved equal) | signoff and `make proofs` |
+| Target | Limit | Release 1.4 (run 29) | Release 1.3 (run 25) | Source |
+|---|---|---|---|---|
+| Output samples per 1,000 core clocks | at least 2,000 | 2,000 | 2,000 | bench `test=workload` |
+| Clocks between tap swaps of successive bands | at most 4,096 | 4,096 | 4,096 | bench `test=workload` |
+| Latency at w = 0, d = 3, full span | at most 8 clocks | 8 | 8 | bench `test=workload` |
+| Latency, alternate rate | equal to full span | 8 | 8 | bench `test=alt_rate` |
+| Die area | at most 33,960 um2; release goal at most 32,650 um2 | 32,369 um2 | 32,314 um2 | signoff goals |
+| Utilization, routed | 56% +- 0.5 | 56.0% | 55.9% | `scripts/check_floorplan.tcl` |
+| Core aspect | 1.25 | 157.032 x 196.290 um, 1.250 | 156.978 x 196.020 um, 1.249 | floorplan check |
+| Power at TT on the workload, SRAMs at the estimates | at most 55.0 mW | 54.34 mW | 54.2 mW | signoff |
+| Setup in every mode and corner, routed | no negative slack, and at least 1.0's +28.5 ps | +45.9 ps | +41.9 ps | signoff |
+| Hold in every mode and corner, routed | at least 1.0's +4.8 ps in scan shift and +5.5 ps functional | +6.4 ps | +6.2 ps | signoff |
+| Clock-pin slew at TT | at most 60 ps; release 1.3 goal at most 50 ps | 38.0 ps | 36.1 ps | signoff goal |
+| Insertion delay from each PLL pin at SS | at most 350 ps; release 1.3 goal at most 330.6 ps | 322.5 ps full span, 323.2 ps alternate rate | 326.0 and 328.3 ps | `flow/report_clocks.tcl` |
+| Mean flop arrival of the two modes at SS | release 1.3 goal: within 3 ps | 0.7 ps apart (307.9 and 308.6 ps) | 2.2 ps | `scripts/check_mode_arrivals.py` |
+| Skew over flops and macro clock pins at SS | at most 80 ps; release 1.3 goal at most 70 ps | 77.4 ps in both modes (53.7 ps at FF): the goal is missed | 58.7 ps | `flow/report_clocks.tcl` |
+| Macro clock lead at SS | within the tree stage's window of 32 to 42 ps | 32.7 to 41.0 ps | 33.2 to 40.9 ps | `flow/report_clocks.tcl`, `flow/eco_lead.tcl` |
+| SLVT share of placed cells | at most 28% | 1.93% (1,088 of 56,458) | 1.94% | floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | the same | signoff |
+| Static IR drop per rail | at most 3% | 2.00% VDD, 1.39% VSS | 1.82% and 1.29% | signoff |
+| Scan chains | core chains within one flop | 604 and 605 flops, cfg chain 94 | 603 and 604 | `scripts/check_scan_chains.tcl` |
+| Rate switch on the routed netlist | no phase under 450 ps, new clock within 8 slow cycles | shortest phase 474.9 ps at SS (486.3 ps at FF), new clock within 5.04 `clk_b` cycles, both ways, 10 phase offsets a corner | 474.8 ps at SS, 5.02 cycles | `scripts/rate_switch/check.py` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | 99.2% and 97.6% | signoff |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the survivor proved equal) | the same | signoff and `make proofs` |
+| Calibration holds designed taps (requirement 5) | no tap moves on ideal bands | 32 of 32 taps moved: open | not tested | `make calibration-hold` |
 
 ## What is closed and what is open
 
 Closed for release 1.4:
 
-- The registers in the interface specification and the specification,
-  the patch set (RTL, models, testbench and its inputs, design file) and
-  design review findings H1 to H5 with their tests and runs.
-- The ECO's bench on the patched RTL: every frozen test unchanged and
-  passing, the overrange tests against the patched model, coverage 99.2%
-  of lines and 97.7% of branches (`hfb_overrange` fully covered), mutants
-  30 of 30 and 19 of 20 in control (the survivor is the one of `hfb_lms`
-  that `make proofs` proves), each check seen to fail on its planted fault.
-- The ECO stages of `make eco` and the ECO's own checks, each of which
-  refuses its bad inputs; CI runs the ECO's model check, bench, coverage
-  and mutants.
-
-Open for release 1.4:
-
-- The release run of a fresh clone, and with it SIGNOFF PASS with
-  `--record` and `--release` on both configurations from that one run.
-  The new recipe of `make signoff`, which builds the base and the ECO and
-  runs both, has not yet run end to end; run 27 ran its parts one by one
-  on run 25's build, where the ECO configuration passed with `--record`
-  and then with `--release`.
-- Hold is +6.0 ps at FF in run 27, over the bar of +5.5 ps but 0.2 ps
-  under release 1.3's +6.2 ps that the ECO aims at. The port arcs of the
-  ECO's timing models moved by up to 5.4 ps through the clock arrival, and
-  the net behind the move was not traced (integration notes, section
-  "Release 1.4").
-- Review findings G1 (the tree stage's M6 clock capacitance, 0.083 against
-  0.110 fF/um by extraction) and G2 (the clock rule given after global
-  routing) stay open: they need a rebuild of the base layout.
-- The detailed router stops once in every ECO build on two flop pins
-  without an access point (DRT-1231), and the route stage's second
-  session then routes their nets with the patch's: the stage takes about
-  35 minutes where one session would take 22.
-
-Closed for release 1.3:
-
-- Specification, interface specification, integration notes and design
-  review, with review cases S2 to S5 and findings C1 to C9, D1 to D4,
-  E1 to E3 and F1 to F4 covered.
-- Bit-exact reference model in Python and SystemVerilog, full-size RTL at
-  TAPS = 4 (frozen since run 05) and a testbench written from the
-  specification.
-- Our own flow from synthesis to GDS, with the clock routing rule, the
-  leaf ECO, the macro lead trim, the timing ECO and the hand-off views.
-- Release 1.3: SIGNOFF PASS in every mode and corner in run 25 (commit
-  1655014), with the clock-slew goal of 50 ps, also with `--release`, and
-  every own check of `make signoff`, each of which refuses its bad inputs.
-  Every target of release 1.3 is met in both builds of that commit. CI
-  passed on commit 1655014.
-- The leaf ECO's upsizing path, run with a study limit of 33 ps on run
-  23's routed database, upsized two leaf drivers and routed clean after
-  one new attempt on a pin without an access point (run 24).
+- The overrange register in the RTL, the models, the testbench and its
+  inputs, with design review findings H1 and H5 covered.
+- The read met by a core reset (design review finding J1): no core access
+  starts while the core is in reset, and `test=core_reset` sweeps the
+  reset over every core clock around the acknowledge (39 mismatches on the
+  RTL without the mend, none with it).
+- Fourteen sentences of the interface specification and the specification
+  made true or complete.
+- SIGNOFF PASS in every mode and corner in run 29 (commit cc16521), also
+  with `--release`, and every own check of `make signoff` but the two
+  listed below. CI passed on a clean clone of commit bbb698a (16.4
+  minutes), whose flow and checks are those of the release commit.
 
 Open:
 
-- Thin margins that the top must know: hold is +6.2 ps at FF, the
-  alternate rate's insertion is 2.3 ps under release 1.3's 330.6 ps, and
-  every figure that touches an SRAM rests on typical-only views and
-  estimated power (integration notes, section "Estimates").
-- M6's clock wire capacitance by sign-off's extraction, and by the flow's
-  own, is 0.110 fF/um against the 0.083 fF/um that the tree stage uses
-  (runs 23 and 24). The lead trim takes up what this leaves in the macro
-  leads; the tree stage's figures were not fitted again.
+- Requirement 5 is not met. Calibration moves designed taps (review case
+  S1): `make calibration-hold` moves 32 of 32 taps by one CAL_STEP a window
+  on ideal bands. Each tap of a slice multiplies one lane of its band, so a
+  converter's lane fault gives exactly the output of other taps, and no
+  estimate from the slice's snapshots and the state's taps alone can hold
+  designed taps and still correct a fault (run 28). Every mend needs state
+  outside the per-state taps, a change to requirement 5 that is the
+  customer's to choose (specification, section "Open fault of the
+  estimate"). Until then the host leaves CAL_ENABLE clear.
+- Skew at SS is 77.4 ps against release 1.3's goal of 70 ps (limit 80 ps):
+  one flop of the correlator's accumulate-gate tree hangs on a first-level
+  buffer, because the tree builder left one cluster without a leaf buffer.
+  The fix is in the tree stage, so it needs a rebuild.
+- Thin margins that the top must know: hold is +6.4 ps at FF, and every
+  figure that touches an SRAM rests on typical-only views and estimated
+  power (integration notes, section "Estimates").
+- Review findings G1 (the tree stage's M6 clock capacitance, 0.083 against
+  0.110 fF/um by extraction) and G2 (the clock rule given after global
+  routing) stay open. Release 1.4 keeps release 1.3's clock flow.
 - The lead trim can only slow a macro down, or undo its own swaps: a
   macro that the tree leaves under 32 ps of lead with its buffers all SLVT
-  stays there, and `flow-check-clocks` fails on it. No build has had one.
-- Sign-off's routing check holds the 209 ruled clock nets to the LEF's
-  spacing, not to the rule's double spacing; the detailed router, which
-  reports no violation, is the only check of the rule (run 23).
-- The leaf ECO upsizes a driver by one size a build. On the leaves of the
-  study in run 24 most of the slew is in the wire, so one of the two stayed
-  over the study's 33 ps; at the release limit of 45 ps no leaf is over.
-- Review case S1: the specified correlator cannot tell images from the
-  wanted signal at one slice (run 02). This needs the customer's decision,
-  and the interface specification tells the host.
+  stays there, and `flow-check-clocks` fails on it.
+- Sign-off's routing check holds the ruled clock nets to the LEF's spacing,
+  not to the rule's double spacing; the detailed router, which reports no
+  violation, is the only check of the rule.
 - One control mutant survives in `hfb_lms`, and `make proofs` proves it
   equal to the design at every output that the core reads.
 - The integration rule for scan entry (Specification, section "Scan entry")
@@ -181,31 +118,24 @@ Open:
 At 8 threads, synthesis to scan stitching and routing from one database
 repeat exactly, but the clock-tree stage does not always (run record "Run
 15: first routed build with the new tree"), so a figure here is that of
-the named run. Two builds of commit 89eea1a from empty folders (run 23)
-differ by at most 0.4 ps in insertion delay, 0.1 ps in skew and macro
-lead, 0.8 ps in clock-pin slew at TT, 4.1 ps in setup and 0.2 ps in hold.
-The two builds of commit 1655014 (run 25) wrote the same final layout.
-
-Runs 19 and 20 read the clock-pin slew at TT at 46.6 and 59.6 ps, but they
-are not two builds of one commit. Run 19 (commit 5aa7f5f) was built without
-the shift-mode early budget of -10 ps and run 20 (commit 4edabf4) with it,
-which changes the hold repair of the tree stage and of global routing.
+the named run. Run 29's release build and the build of the same flow
+inputs in a persistent folder (29c) differ by 1.3 ps in skew, 0.7 and 0.9 ps in
+insertion, 0.7 ps in setup and 0.3 ps in hold, and both carry the flop on
+the accumulate gate's first-level buffer. The two builds of commit 1655014
+(run 25) wrote the same final layout.
 
 ## Using the repository
 
 `make ci` is the test command (CI runs it through `.ci/run`). It runs the
 model's checks, `signoff run --only lock,design,bench,coverage`, the
 mutants, the flow through global placement, the floorplan and scan-target
-check and `signoff run --early`, and the same function checks of the ECO
-on the patched RTL, in about 18 minutes on 15 cores (17.5 minutes on a
-clean clone of commit b426299). `make signoff` rebuilds the block to GDS
-in about 80 minutes, the ECO on it in about 55 more, and then runs both
-sign-off configurations side by side and every own check of both
-(`SIGNOFF_RUN_ARGS=--record` also renews `runs/signoff.csv`, and the two
-runs then take turns). Other targets are `flow-place`, `flow-gds`, `eco`,
-`eco-bench`, `eco-mutants`, `views`, `eco-views`, `proofs`,
-`power-breakdown`, `area-breakdown` and `clean`, and each stage's
-checkpoint and reports go under `build/` (the ECO's under `build/eco/`).
+check and `signoff run --early`, in about 16 minutes on 15 cores.
+`make signoff` rebuilds the block to GDS in about 90 minutes and then runs
+the sign-off command and every own check (`SIGNOFF_RUN_ARGS=--record`
+also renews `runs/signoff.csv`). Other targets are `flow-place`,
+`flow-gds`, `views`, `proofs`, `calibration-hold`, `power-breakdown`,
+`area-breakdown` and `clean`, and each stage's checkpoint and reports go
+under `build/`.
 
 The machine's `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS signs the design off. The flow needs OpenROAD, Yosys (with
@@ -218,7 +148,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `rtl/`, `tb/`, `model/` | RTL, testbench, reference model |
 | `constraints/` | one SDC per mode and the flow's own |
 | `flow/`, `scripts/` | stage scripts, own checks, simulations and generators |
-| `signoff/` | sign-off configurations (base and ECO) and the locked limits |
-| `eco/` | release 1.4's patch set, ECO stages and their checks |
+| `signoff/` | sign-off configuration, the locked limits, the open items, and the ECO's configuration of commit 588ebc1 |
+| `eco/` | the overrange ECO's patch set, stages and checks, which run at commit 588ebc1 |
 | `tests/` | test inputs, bad inputs of the checks, the mutant proof |
 | `runs/` | table of runs and run records |
