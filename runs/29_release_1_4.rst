@@ -106,7 +106,17 @@ The own checks that ``make signoff`` runs after the command:
    PASS full_span typical clock-pin slew     38.0 ps  limit 50 ps
    PASS mode mean arrival difference 0.7 ps (307.9 and 308.6)  limit 3 ps
 
-OWN_CHECKS_TAIL
+Every other own check passed and refused its bad inputs: the floorplan,
+scan and clock cases, the scan shift and four-state simulations, the rate
+switch (shortest phase 474.9 ps at SS and 486.3 ps at FF, new clock within
+5.04 ``clk_b`` cycles, 40 of 40 switches), the views and their cases, the
+proofs, and the bench's planted faults and RTL edits. The run ended after
+10,446 s with exactly the two listed misses:
+
+.. code-block:: text
+
+   calibration-hold: BENCH FAIL (1 mismatches), see build/calibration_hold/run.log
+   signoff: failed: flow-check-clocks calibration-hold
 
 The skew
 --------

@@ -14,7 +14,9 @@ block is one flat level, `seille_hfb`, in ASAP7 at a 1.0 GHz core clock
 
 Release 1.4 is commit cc16521, and its release run is run 29
 ([run record](runs/29_release_1_4.rst)): `make signoff
-SIGNOFF_RUN_ARGS=--record` on a fresh clone with an empty build folder.
+SIGNOFF_RUN_ARGS=--record` on a fresh clone with an empty build folder,
+cloned at bbb698a and moved to cc16521, which changes no flow input, before
+its sign-off.
 It adds the output overrange register (OVERRANGE at 0x030, OVERRANGE_TAKE
 at 0x031, interface specification, section "Output overrange status") and
 mends a core-register read met by a core reset, which returned zero with
@@ -24,7 +26,8 @@ hold budget for the scan inputs. The sign-off command ended in SIGNOFF PASS
 (27 checks) and, with `--release`, also SIGNOFF PASS (29 checks, record 20 of 20). Two own checks of
 `make signoff` fail, and both stand in `signoff/pending`: the calibration
 hold test (requirement 5, open) and release 1.3's skew goal of 70 ps
-(77.4 ps, the specification's 80 ps is met). The die is 161.352 x 200.610
+(77.4 ps, the specification's 80 ps is met). Release 1.4 is therefore not
+signed off in full, since that needs every own check to pass as well. The die is 161.352 x 200.610
 um. The figures below are run 29's release build. Release 1.3, commit
 1655014 (run 25), is the layout that chip integration holds until it takes
 release 1.4, and the release history gives the margins between releases
@@ -78,8 +81,8 @@ Closed for release 1.4:
   made true or complete.
 - SIGNOFF PASS in every mode and corner in run 29 (commit cc16521), also
   with `--release`, and every own check of `make signoff` but the two
-  listed below. CI passed on a clean clone of commit bbb698a (16.4
-  minutes), whose flow and checks are those of the release commit.
+  listed below. CI passed on a clean clone of commit e4d6b3a
+  (14.7 minutes), which holds the release commit's flow and checks.
 
 Open:
 
@@ -131,7 +134,8 @@ model's checks, `signoff run --only lock,design,bench,coverage`, the
 mutants, the flow through global placement, the floorplan and scan-target
 check and `signoff run --early`, in about 16 minutes on 15 cores.
 `make signoff` rebuilds the block to GDS in about 90 minutes and then runs
-the sign-off command and every own check (`SIGNOFF_RUN_ARGS=--record`
+the sign-off command and every own check (2 hours 54 minutes in all in
+run 29, on a shared machine) (`SIGNOFF_RUN_ARGS=--record`
 also renews `runs/signoff.csv`). Other targets are `flow-place`,
 `flow-gds`, `views`, `proofs`, `calibration-hold`, `power-breakdown`,
 `area-breakdown` and `clean`, and each stage's checkpoint and reports go
